@@ -127,7 +127,8 @@ analysis uses.
        FAULT_INFO, the interrupt, both ports faulting, the lower index winning, the TLB disabled, a disabled
        port, writes to indices 8, 20 and 31 that change nothing, synonyms. The readback fills all 8 entries, so
        the later cases rewrite entries 6 and 7. Port 1 disabled for six error stores and six error loads while
-       port 0 works, then stores and loads on port 1 again, and on port 1 an aborted store and an aborted load,
+       port 0 works, then stores and loads on port 1 again, error loads and stores on the disabled port 1 while
+       40 invalidations arrive, and on port 1 an aborted store and an aborted load,
        each with four requests queued behind it.
      - DR-11, DR-13
    * - ``+test=regs``
@@ -324,13 +325,19 @@ line changed for the system reset: control mutant 108 is now in ``fca_reg_contro
    * - ``fca_cache_pipe``: an error request waits for a full tag write buffer like a real one (``fq_error[fq_next]``
        tied to 0 in ``a_fabric``, port 1)
      - The error request is only delayed by the cycles in which the buffer blocks stage A, and it keeps its place
-       behind older requests. The specification fixes no response time to the cycle. A copy of the RTL with the
-       change on both ports passes all twelve runs.
-   * - ``fca_reset_bridge``: the ``clk_sys`` reset into ``clk_fab`` is released after two echo cycles instead of
-       four
-     - A stale echo is still high after a second reset only if that reset started before the ``clk_fab`` side
-       dropped the first. Its first synchronizer flop has then already taken the new reset, so ``clk_fab`` sees
-       both resets either way. The reset pairs of the reset_sys run pass with the change.
+       behind older requests. The specification fixes no response time to the cycle. The tlb run sends error
+       requests on the disabled port 1 during bursts of invalidations, which drives this path. With the change its
+       pins differ in timing only (later error responses, and more invalidations sent singly rather than through
+       the overflow path), and the run passes.
+   * - ``fca_reset_bridge``: bit 1 of the echo count held at 1 outside reset, so that the ``clk_sys`` reset into
+       ``clk_fab`` is released after two echo cycles instead of four
+     - The ``clk_fab`` side only leaves reset about one ``clk_fab`` cycle earlier. A second reset pulse that starts
+       and ends within one ``clk_fab`` period is still seen, because the target reset is still high at the next
+       ``clk_fab`` edge. The reset pairs of the reset_sys run pass with the change. A standalone simulation of the
+       bridge alone (100,000 random pairs of ``rst_sys_n`` pulses, ``clk_fab`` periods of 2.857 to 63 ns, not kept
+       in the repository) found no pair that the original or the changed bridge missed, while a bridge that ignores
+       the echo missed 2,092 of 4,000. Two echo cycles would be enough for the two-flop synchronizer, and the
+       specification gives no reset latency.
    * - ``fca_dc_fifo``: the reply FIFO takes a push while its own reset request is waiting for the acknowledge
        (``!write_request`` tied to 1 in ``write_active``)
      - The entry is cleared with the write pointer when the acknowledge comes, and the read side has stopped

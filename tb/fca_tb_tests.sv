@@ -1510,6 +1510,29 @@ package fca_tb_tests_pkg;
       end
       wait_idle(1, 20000);
 
+      // Refused requests need no tag read, so they pass stage A while INVs hold tag rows in flight.
+      phase("port 1 disabled: error requests during an invalidation burst");
+      for (int round = 0; round < 4; round++) begin
+        bit [31:0] tag = 32'hB00 + 32'(64 * round);
+        share_lines(1, tag, 40);
+        set_ctrl(32'h1D);
+        fork
+          begin
+            fab_wait(round);
+            for (int k = 0; k < 40; k++)
+              other(1, OTHER_GETM, line_of(tag, k), 0);
+          end
+          for (int i = 0; i < 30; i++)
+            if (i % 2 == 0)
+              load(1, va_of(line_of(tag + 32'h20, i), i % 4), X_ERROR);
+            else
+              store(1, va_of(line_of(tag + 32'h20, i), i % 4), 16'hFFFF, X_ERROR);
+        join
+        wait_idle(1, 20000);
+        wait_quiet(1);
+        set_ctrl(32'h1F);
+      end
+
       phase("port 1 aborts: a store and a load aborted with requests queued behind them");
       set_ctrl(32'h3F);
       for (int n = 0; n < 2; n++) begin
