@@ -11,9 +11,21 @@ export MIN_CLK_ROUTING_LAYER  = M4
 # Repair margins in ps
 export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0
+# Hold repair of cts_post.tcl and grt_post.tcl: margin in ps above the SDC's
+# hold uncertainty, and the most buffers that each may add, in percent of the
+# instances
+export FCA_HOLD_MARGIN         = 5
+export FCA_HOLD_BUFFER_PERCENT = 10
+# SRAM clock pins: how far ahead of their branch's mean arrival (ps) and
+# within what distance of the pin (um) cts_post.tcl looks for a clock net
+export FCA_SRAM_CLOCK_LEAD  = 50
+export FCA_SRAM_CLOCK_REACH = 60
 # Repair works on the worst tenth of the failing endpoints, which keeps
 # each repair under an hour at this size
 export TNS_END_PERCENT    = 10
+
+# Global routing: hold repair after the stock setup repair
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_post.tcl
 
 # Routing
 export DETAILED_ROUTE_END_ITERATION = 40

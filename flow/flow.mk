@@ -10,8 +10,12 @@ PLACED_ODB     = $(FLOW_RESULTS)/3_4_place_resized.odb
 PYTHON_EXE    ?= python3
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's command
-# line. DFFHQx4 has no scan twin.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# line. DFFHQx4 has no scan twin. The platform bars every weak (xp) cell; its
+# list is kept here except for the hold buffers HB1xp67 to HB4xp67, which give
+# hold repair several times a buffer's delay a cell. The families below are
+# all the xp cells of the kit's libraries besides HB.
+FLOW_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # ORFS's own rules race under a parallel make, so it always runs serially
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -57,14 +61,14 @@ flow-cts: flow-place
 	  flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
 	  --outputs $(FLOW_RESULTS)/4_cts.odb -- $(ORFS) do-cts
 
-# Hold is not repaired at global route for now: with the SRAMs' 50 ps hold
-# and the skew along the scan chains, the stock repair added 12,800 buffers
-# in 20 minutes at the clock tree stage without converging. A margin far below
-# any slack turns it off.
+# The stock repair at global route runs without hold: a margin far below any
+# slack turns hold off there. Unbounded, it added 12,800 buffers in 20
+# minutes at the clock tree stage of the first pass without converging.
+# grt_post.tcl repairs hold afterwards with a bound on its buffers.
 FLOW_GRT_HOLD_MARGIN = -500
 
 flow-grt: flow-cts
-	$(STAGE) --name grt --after $(FLOW_STAMPS)/cts.sha --inputs $(FLOW_BACKEND) \
+	$(STAGE) --name grt --after $(FLOW_STAMPS)/cts.sha --inputs $(FLOW_BACKEND) flow/scripts/grt_post.tcl \
 	  --outputs $(FLOW_RESULTS)/5_1_grt.odb -- $(ORFS) HOLD_SLACK_MARGIN=$(FLOW_GRT_HOLD_MARGIN) do-5_1_grt
 
 flow-route: flow-grt

@@ -115,8 +115,16 @@ proc fca_arrival {term} {
   return [sta::time_sta_ui [dict get $times clk_sys slow]]
 }
 
-# Each SRAM goes on the net of its own root gate's tree whose arrival, with
-# about 0.3 ps per um of wire to the pin, comes nearest its branch's mean
+# Each SRAM goes on a net of its own root gate's tree within
+# FCA_SRAM_CLOCK_REACH um of its clock pin, the one whose arrival, with about
+# 0.3 ps per um of wire to the pin, comes nearest FCA_SRAM_CLOCK_LEAD ps ahead
+# of its branch's mean. The SRAMs need 50 ps of hold on every input, and in
+# the first pass a clock that came over 40 to 156 um of wire at the branch
+# mean left their write data 99 ps short at the fast corner. An earlier SRAM
+# clock costs the write paths, which start at a register next to the macro,
+# and gives the read paths the same time.
+set sram_lead $::env(FCA_SRAM_CLOCK_LEAD)
+set sram_reach $::env(FCA_SRAM_CLOCK_REACH)
 foreach entry $::fca_macro_clocks {
   lassign $entry name net_name
   set macro [$block findInst $name]
@@ -128,10 +136,10 @@ foreach entry $::fca_macro_clocks {
   if {![dict exists $means $gate]} {
     error "cts_post.tcl: no registers measured behind $gate, the root gate of $name"
   }
-  set target [dict get $means $gate]
+  set target [expr {[dict get $means $gate] - $sram_lead}]
   set pin [$macro findITerm clk]
   lassign [$pin getAvgXY] ok pin_x pin_y
-  set best ""
+  set candidates {}
   foreach net [fca_tree_nets $root] {
     foreach term [$net getITerms] {
       if {![$term isOutputSignal]} {
@@ -142,7 +150,23 @@ foreach entry $::fca_macro_clocks {
         continue
       }
       lassign [$term getAvgXY] ok x y
-      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      lappend candidates [list $net $arrival [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
+    }
+  }
+  if {![llength $candidates]} {
+    error "cts_post.tcl: no timed net below $net_name for $name"
+  }
+
+  # Where no net lies within reach, as beside the far end of a tall macro,
+  # the reach grows by half until one does
+  set reach $sram_reach
+  set best ""
+  while {$best eq ""} {
+    foreach candidate $candidates {
+      lassign $candidate net arrival distance
+      if {$distance > $reach} {
+        continue
+      }
       set cost [expr {abs($arrival + 0.3 * $distance - $target)}]
       if {$best eq "" || $cost < $best_cost} {
         set best $net
@@ -151,9 +175,7 @@ foreach entry $::fca_macro_clocks {
         set best_distance $distance
       }
     }
-  }
-  if {$best eq ""} {
-    error "cts_post.tcl: no timed net below $net_name for $name"
+    set reach [expr {$reach * 1.5}]
   }
   $pin connect $best
   puts [format "cts_post: %s clk on %s, arrival %.1f ps at the driver, %.1f um away, target %.1f ps" $name \
@@ -163,6 +185,20 @@ foreach entry $::fca_macro_clocks {
 # Long wires to the SRAM clock pins get buffers
 estimate_parasitics -placement
 repair_clock_nets
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach entry $::fca_macro_clocks {
+  set name [lindex $entry 0]
+  set times [::clock_arrival::at_vertex [lindex [[sta::find_pin "$name/clk"] vertices] 0] rise]
+  foreach corner {slow fast} {
+    if {[dict exists $times clk_sys $corner]} {
+      set value($corner) [format %.1f [sta::time_sta_ui [dict get $times clk_sys $corner]]]
+    } else {
+      set value($corner) untimed
+    }
+  }
+  puts "cts_post: $name clock pin arrival $value(slow) ps slow, $value(fast) ps fast"
+}
 
 # Port budgets are measured from the finished tree, so the SDC is read again
 # (the flow's SDC_FILE is unset by this stage)
@@ -178,12 +214,21 @@ report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout}
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_pre_repair.odb
 
-# Setup only here. Hold is repaired after global routing, once the clock
-# wires have their routed lengths.
+# Setup first, then hold with a bound on the buffers it may add
+# (FCA_HOLD_BUFFER_PERCENT of the instances), so that a repair that cannot
+# converge stops instead of filling the core. Global routing repairs hold
+# again on its own parasitics.
 repair_timing_helper -setup
+report_worst_slack -max
+report_worst_slack -min
+set before [llength [get_cells *]]
+repair_timing -hold -hold_margin $::env(FCA_HOLD_MARGIN) \
+  -max_buffer_percent $::env(FCA_HOLD_BUFFER_PERCENT) -verbose
+puts "cts_post: hold repair added [expr {[llength [get_cells *]] - $before}] cells"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_checks -path_delay min -group_path_count 5 -format end

@@ -28,8 +28,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
-# Setup only, as at the clock tree and global route (flow/flow.mk says why)
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(FCA_HOLD_MARGIN) \
+  -max_buffer_percent $::env(FCA_HOLD_BUFFER_PERCENT) -verbose
 detailed_placement
 check_placement -verbose
 

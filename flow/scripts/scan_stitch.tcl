@@ -109,18 +109,53 @@ proc root_gate {inst} {
 }
 
 # Order of units (a flop, or a synchronizer pair): by root gate, so that a
-# chain crosses between branches of the clock tree as seldom as possible and
-# hold repair stays small, then along a serpentine of horizontal bands
+# chain crosses between branches of the clock tree as seldom as possible, then
+# by leaf clock net (the clock gate or clock net at the flop's own clock pin),
+# then along a serpentine of horizontal bands. The tree builder balances leaf
+# gates against each other only coarsely: in the first pass registers behind
+# different leaf gates of one root arrived up to 175 ps apart, and a chain
+# that stepped between them at every flop failed hold by that much. Leaf
+# groups follow each other in the serpentine order of their centres.
 proc serpentine {units band} {
+  set centres [dict create]
+  foreach unit $units {
+    set inst [lindex $unit 0]
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    lassign [$inst getLocation] x y
+    dict lappend centres $leaf [list $x $y]
+  }
+  set group_key [dict create]
+  dict for {leaf points} $centres {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set count [llength $points]
+    set row [expr {int($sum_y / $count / $band)}]
+    set x [expr {int($sum_x / $count)}]
+    dict set group_key $leaf [list $row [expr {$row % 2 ? -$x : $x}]]
+  }
   set keyed {}
   foreach unit $units {
-    lassign [[lindex $unit 0] getLocation] x y
+    set inst [lindex $unit 0]
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    lassign [$inst getLocation] x y
     set row [expr {int($y / $band)}]
-    lappend keyed [list [root_gate [lindex $unit 0]] $row [expr {$row % 2 ? -$x : $x}] $unit]
+    lassign [dict get $group_key $leaf] group_row group_x
+    lappend keyed [list [root_gate $inst] $group_row $group_x $leaf $row [expr {$row % 2 ? -$x : $x}] $unit]
   }
+  # lsort is stable, so the last sort is the first key
+  set keyed [lsort -integer -index 5 $keyed]
+  set keyed [lsort -integer -index 4 $keyed]
+  set keyed [lsort -index 3 $keyed]
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -index 0 $keyed]
   set ordered {}
-  foreach entry [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
-    lappend ordered [lindex $entry 3]
+  foreach entry $keyed {
+    lappend ordered [lindex $entry 6]
   }
   return $ordered
 }

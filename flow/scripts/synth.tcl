@@ -4,7 +4,15 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 set synth_args [env_var_or_empty SYNTH_ARGS]
-synth -flatten -run :fine {*}$synth_args
+synth -flatten -run :coarse {*}$synth_args
+yosys proc
+flatten
+# Register arrays become one register a word, as the RTL declares them. The
+# stock memory pass merges words into wide ones first (opt_mem_widen), which
+# renamed the TLB's entry_vpn[8][27] as entry_vpn[2][108] and left the rtl
+# check pairing registers with the wrong RTL bits.
+memory -nowiden
+synth -flatten -run coarse:fine {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine:check {*}$synth_args
 
 chformal -remove
