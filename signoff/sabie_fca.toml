@@ -169,5 +169,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
 
+[[retimed]]
+registers = ["u_port*.u_pipe.w_ack_op*", "u_port*.u_mesh.tx2_head_entry*", "u_port*.u_mesh.tx_head*"]
+reason = "every VC 2 opcode (13 to 15) has its top two bits set, so synthesis ties bits 3 and 2 of the answer opcode and bits 15 and 14 of the queued VC 2 heads to 1 and merges bits 15 and 14 of the outgoing head register"
+
 [power]
 workload = "test=workload"
