@@ -16,10 +16,17 @@ export SETUP_SLACK_MARGIN = 0
 # instances
 export FCA_HOLD_MARGIN         = 5
 export FCA_HOLD_BUFFER_PERCENT = 10
+# Setup slack in ps that hold repair after the tree must leave. Hold buffers
+# put on the SRAM write-data paths there cost up to 37 ps of setup once global
+# routing had its parasitics (run hold-repair).
+export FCA_HOLD_SETUP_MARGIN   = 20
 # SRAM clock pins: how far ahead of their branch's mean arrival (ps) and
 # within what distance of the pin (um) cts_post.tcl looks for a clock net
 export FCA_SRAM_CLOCK_LEAD  = 50
 export FCA_SRAM_CLOCK_REACH = 60
+# Delay in ps per um from the chosen net's driver to the macro pin, as
+# measured after the tree in run hold-repair (0.3 had been assumed)
+export FCA_SRAM_CLOCK_WIRE  = 1.5
 # Repair works on the worst tenth of the failing endpoints, which keeps
 # each repair under an hour at this size
 export TNS_END_PERCENT    = 10

@@ -52,11 +52,15 @@ export POST_PDN_TCL         = $(FLOW_DIR)/scripts/bumps.tcl
 export PRE_TAPCELL_TCL      = $(FLOW_DIR)/scripts/scan_replace.tcl
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
+# Global-route layer adjustments, set at the floorplan
+export FASTROUTE_TCL        = $(FLOW_DIR)/scripts/fastroute.tcl
 
 # Placement. Timing-driven placement costs about seven minutes and is worth
 # some 190 ps of worst slack here; the routability mode would double the time
-# again at a cell density near 40%.
-export PLACE_DENSITY        = 0.60
+# again at a cell density near 40%. At a target density of 0.60 the cells
+# formed dense clusters beside wide empty areas, and detailed routing met
+# most of its violations on M2 and M3 there (run hold-repair).
+export PLACE_DENSITY        = 0.55
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl

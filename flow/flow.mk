@@ -46,7 +46,7 @@ flow-outline: flow-synth
 flow-floorplan: flow-synth
 	$(STAGE) --name floorplan --after $(FLOW_STAMPS)/synth.sha --inputs $(FLOW_COMMON) \
 	  flow/scripts/floorplan_plan.tcl flow/scripts/pins.tcl flow/scripts/macros.tcl flow/scripts/pdn.tcl \
-	  flow/scripts/bumps.tcl flow/scripts/scan_replace.tcl \
+	  flow/scripts/bumps.tcl flow/scripts/scan_replace.tcl flow/scripts/fastroute.tcl \
 	  --outputs $(FLOW_RESULTS)/2_floorplan.odb -- $(ORFS) do-floorplan
 
 # Global placement with scan stitching, electrical repair and legalization

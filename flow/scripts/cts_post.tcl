@@ -116,15 +116,16 @@ proc fca_arrival {term} {
 }
 
 # Each SRAM goes on a net of its own root gate's tree within
-# FCA_SRAM_CLOCK_REACH um of its clock pin, the one whose arrival, with about
-# 0.3 ps per um of wire to the pin, comes nearest FCA_SRAM_CLOCK_LEAD ps ahead
-# of its branch's mean. The SRAMs need 50 ps of hold on every input, and in
+# FCA_SRAM_CLOCK_REACH um of its clock pin, the one whose arrival, with
+# FCA_SRAM_CLOCK_WIRE ps per um of wire to the pin, comes nearest
+# FCA_SRAM_CLOCK_LEAD ps ahead of its branch's mean. The SRAMs need 50 ps of hold on every input, and in
 # the first pass a clock that came over 40 to 156 um of wire at the branch
 # mean left their write data 99 ps short at the fast corner. An earlier SRAM
 # clock costs the write paths, which start at a register next to the macro,
 # and gives the read paths the same time.
 set sram_lead $::env(FCA_SRAM_CLOCK_LEAD)
 set sram_reach $::env(FCA_SRAM_CLOCK_REACH)
+set sram_wire $::env(FCA_SRAM_CLOCK_WIRE)
 foreach entry $::fca_macro_clocks {
   lassign $entry name net_name
   set macro [$block findInst $name]
@@ -167,7 +168,7 @@ foreach entry $::fca_macro_clocks {
       if {$distance > $reach} {
         continue
       }
-      set cost [expr {abs($arrival + 0.3 * $distance - $target)}]
+      set cost [expr {abs($arrival + $sram_wire * $distance - $target)}]
       if {$best eq "" || $cost < $best_cost} {
         set best $net
         set best_cost $cost
@@ -222,7 +223,7 @@ repair_timing_helper -setup
 report_worst_slack -max
 report_worst_slack -min
 set before [llength [get_cells *]]
-repair_timing -hold -hold_margin $::env(FCA_HOLD_MARGIN) \
+repair_timing -hold -hold_margin $::env(FCA_HOLD_MARGIN) -setup_margin $::env(FCA_HOLD_SETUP_MARGIN) \
   -max_buffer_percent $::env(FCA_HOLD_BUFFER_PERCENT) -verbose
 puts "cts_post: hold repair added [expr {[llength [get_cells *]] - $before}] cells"
 detailed_placement

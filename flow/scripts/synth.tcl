@@ -40,6 +40,9 @@ if { [env_var_exists_and_non_empty LATCH_MAP_FILE] } {
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
+# The back end frees the hold buffers (flow.mk); mapping keeps them out, since
+# ABC otherwise takes HB1xp67 as its buffer (6,891 of them in run hold-repair)
+lappend abc_args -dont_use HB*_ASAP7*
 abc {*}$abc_args
 
 splitnets
