@@ -7,3 +7,6 @@ date,run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-21,first-route-cts,2026-12-21-first-route.rst,4_1_cts,-2.8,-2.8,-121.8,,,,"clock tree with branches aligned and SRAMs on their branch; setup repair only; hold not repaired; placement parasitics"
 2026-12-21,first-route-grt,2026-12-21-first-route.rst,5_1_grt,-18.3,-214.8,-140.7,0,,30294,"global route with setup repair; hold not repaired; detailed route then stopped at 20% of its first iteration (DRT-0255 on port 1 data macro pins)"
 2026-12-21,route-fix-grt,2026-12-21-first-route.rst,5_1_grt,-10.5,-41.3,-140.0,0,,30291,"macros snapped to the M4 tracks (no DRT-0418 at pin access); hold not repaired; not detail-routed in this session; RTL of 1807e81"
+2026-12-21,hold-repair-cts,2026-12-21-hold-repair.rst,4_1_cts,-14.5,-44.8,-36.9,,,,"RTL b58cca4, flow d455192; SRAM clocks ahead of branch means, setup then bounded hold repair (2,897 cells, RSZ-0064 on SRAM write data); placement parasitics"
+2026-12-21,hold-repair-grt,2026-12-21-hold-repair.rst,5_1_grt,-0.7,-0.7,5.0,0,,,"setup repair then hold repair (189 cells) on global-route parasitics; 23.41% of routing resources; area not recorded"
+2026-12-21,hold-repair-route,2026-12-21-hold-repair.rst,5_2_route,,,,,39636,,"detailed routing stopped early in its second iteration; the first ended with 39,636 violations, nearly all on M2 and M3, after 1 h 48 min and 38 GB"

@@ -11,58 +11,58 @@ Embedded FPGAs", sections II-B to II-F.
 The tile is implemented flat in ASAP7 as one level, `sabie_fca`, with ten SRAM macros: per port four
 `fakeram_256x128` data macros (one per way) and one `fakeram7_64x256` tag macro.
 
-<img src="runs/2026-12-21-first-route.png" width="480" alt="sabie_fca after global routing">
+<img src="runs/2026-12-21-hold-repair.png" width="480" alt="sabie_fca after global routing">
 
 ## Status
 
 The design is **not signed off**. RTL freeze is declared at commit 1807e81, whose synthesized netlist sets the
 outline: die 258.660 x 199.530 um (51,610 um2), core 256.500 x 197.370 um at 54% starting utilization
-(`flow/outline.mk`). The first pass has reached global routing with the clock tree built, but detailed routing
-stopped on the data macros' pins (DRT-0255), which the macro placement had left between the M4 tracks. With the
-fix (`place_macro` without `-exact`, commit 8a3f7e4) a rerun from the floorplan routed globally without overflow or
-off-grid pins, but it has not yet been detail-routed. There is no GDS, no hand-off view and no whole `signoff` run
-yet.
+(`flow/outline.mk`). One RTL change followed the freeze, in commit b58cca4, for the four-state check's failure (12 of
+17 control outputs unknown after reset): during `rst_sys_n` the dual-clock FIFOs now hold their reset requests high.
+
+The latest run, `hold-repair`, took that RTL from synthesis through the clock tree and global routing with setup
+and hold repaired at both corners (setup -0.7 ps on one endpoint, hold +5.0 ps, no overflow). Its detailed routing
+ended the first iteration with 39,636 violations, nearly all on M2 and M3, and was stopped there. So
+there is still no GDS, no hand-off view and no whole `signoff` run. The flow has since been changed for the next
+run: global routing keeps more of M2 and M3 free, the placement density target is lower, synthesis no longer uses
+the hold buffers, and hold repair after the tree leaves 20 ps of setup slack.
 
 Closed: the specification and models, the RTL and its bench (12 runs), coverage and mutants in CI, the constraints
-for `func` and `shift`, the flow from synthesis through the clock tree to global routing, and on the
-global-route netlist the structure, crossing and equivalence checks of `signoff` and the own checks for SLVT share,
-clock gating, macro enables and scan flush.
+for `func` and `shift`, the flow from synthesis through the clock tree and global routing with setup and hold
+repaired, and on the global-route netlist of run `hold-repair` the structure, crossing, equivalence and gate-level
+simulation checks of `signoff`; the `rtl` check passes on that run's synthesized netlist. The own checks for SLVT
+share, clock gating, macro enables, four-state outputs and scan flush pass on that run's databases (see the table).
 
 Open, each listed in `signoff/pending`:
 
-* detailed routing, GDS and every check that needs them (layout, decks, timing sign-off, power, IR);
-* hold, which no stage repairs yet: -140.0 ps at global route, from the SRAMs' 50 ps hold behind long clock wires and
-  from scan chains that step between leaf-gated and free-running registers;
-* setup at global route, -10.5 ps at the slow corner;
-* standard-cell power in idle (22.2% of full load, limit 15%) and partial load (61.9%, limit 60%), measured with
-  placement parasitics after the clock tree was built;
-* gate-level simulation of a final netlist since the bench's `scan_out` check was dropped;
-* the `rtl` comparison, which fails on the global-route netlist because synthesis names the bits of three unpacked
-  arrays differently from the RTL, so 265 registers are paired with the wrong RTL bits.
+* detailed routing, GDS and every check that needs them (layout, decks, timing sign-off with extracted parasitics,
+  power, IR);
+* setup at global route, -0.7 ps at the slow corner on one endpoint;
+* standard-cell power in idle (22.5% of full load, limit 15%) and partial load (62.2%, limit 60%), measured with
+  placement parasitics on the global-route database;
+* the `rtl` comparison on a final netlist (it passes on the synthesized netlist of run `hold-repair`).
 
-One RTL change followed the freeze, in commit b58cca4, for the four-state check's failure (12 of 17 control outputs
-unknown after reset): during `rst_sys_n` the dual-clock FIFOs now hold their reset requests high. The layout figures
-below predate it. They come from commit 8a3f7e4 (flow) on the RTL of commit 1807e81, unless the run named says
-otherwise; runs `first-route` and `route-fix-grt` are both recorded in `runs/2026-12-21-first-route.rst`.
+The figures below come from run `hold-repair` (RTL of commit b58cca4, flow of commit d455192, recorded in
+`runs/2026-12-21-hold-repair.rst`) unless the source names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_sys period, setup at the slow corner | 1.000 ns, slack >= 0 | -10.5 ps WNS, -41.3 ps TNS at global route (open) | run `route-fix-grt`, global-route parasitics |
-| hold at the fast corner | slack >= 0 | -140.0 ps WNS at global route, not repaired (open) | run `route-fix-grt` |
+| clk_sys period, setup at the slow corner | 1.000 ns, slack >= 0 | -0.7 ps WNS and TNS at global route (open) | run `hold-repair`, global-route parasitics |
+| hold at the fast corner | slack >= 0 | +5.0 ps WNS at global route, after repair | run `hold-repair`, global-route parasitics |
 | hit throughput per port | 1000 beats per 1000 fabric cycles | 1000 | bench `test=workload`, RTL |
 | snoop answer, mesh pin to mesh pin | at most 8 clk_sys cycles | 7 | bench `test=snoop`, RTL, fabric clocks 350 to 20 MHz |
-| SLVT cells | at most 25% | 5.5% | `scripts/slvt_share.py`, run `first-route` |
+| SLVT cells | at most 25% | 5.7% | `scripts/slvt_share.py`, run `hold-repair`, global-route database |
 | static IR drop at the workload's power | at most 2.4% | 1.90% (estimate: 50 mW of cells assumed) | run `first-placement`, grid at the first floorplan |
-| idle standard-cell power | at most 15% of full load | 22.2% (open; placement parasitics, clock tree built) | `scripts/power_ratio.py` on the global-route database of run `first-route` |
-| partial-load standard-cell power | at most 60% of full load | 61.9% (open; same conditions) | `scripts/power_ratio.py`, same database |
-| flops behind clock gates | at least 90% | 95.1% | `scripts/gated_share.py`, synthesized and global-route netlists |
-| macro enables in idle | under 1% of cycles each | 0.20% tag, 0.00% data | `scripts/macro_enables.py`, RTL idle run |
-| control outputs known after each reset (four-state) | none unknown | 0 of 17 unknown (12 of 17 before the change) | `scripts/four_state.py`, synthesized netlist of commit b58cca4 |
-| scan flush through every chain | no mismatch | 16 chains, no mismatch | `scripts/scan_flush.py`, global-route netlist |
+| idle standard-cell power | at most 15% of full load | 22.5% (open; placement parasitics, clock tree built) | `scripts/power_ratio.py` on the global-route database of run `hold-repair` |
+| partial-load standard-cell power | at most 60% of full load | 62.2% (open; same conditions) | `scripts/power_ratio.py`, same database |
+| flops behind clock gates | at least 90% | 95.1% | `scripts/gated_share.py`, synthesized and global-route netlists of run `hold-repair` |
+| macro enables in idle | under 1% of cycles each | 0.20% tag, 0.00% data | `scripts/macro_enables.py`, RTL idle run of commit 5f50e02 |
+| control outputs known after each reset (four-state) | none unknown | 0 of 17 unknown (12 of 17 before commit b58cca4) | `scripts/four_state.py`, synthesized netlist of run `hold-repair` |
+| scan flush through every chain | no mismatch | 16 chains, 23,532 flops, no mismatch | `scripts/scan_flush.py`, global-route netlist of run `hold-repair` |
 | macro area | at least 14,348 um2 | 14,348 um2 (ten macros) | run `tlb8-placement` |
-| cells | about 50,000 planned, 100,000 ceiling | 90,327 at synthesis | `flow/outline.mk` |
-| line and branch coverage | at least 90% | 98.8% lines, 98.2% branches | `signoff --only coverage`, commit 1807e81 |
-| mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 20 of 20 | `signoff --only mutants`, commit b58cca4 |
+| cells | about 50,000 planned, 100,000 ceiling | 90,565 at synthesis, 96,416 placed with taps, tree and repair | run `hold-repair` |
+| line and branch coverage | at least 90% | 98.9% lines, 98.3% branches | `signoff --only coverage`, commit 9445076 |
+| mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 20 of 20 | `signoff --only mutants`, commit 9445076 |
 
 The cell count is far above the first estimate of 50,000, because the FIFOs and mesh buffers hold about 24,500
 flip-flops. `TLB_ENTRIES` is set to 8, the nearest accepted size (`doc/plan.rst` gives the numbers). From the freeze
@@ -94,7 +94,7 @@ for the protocol models. `build/` holds everything generated.
 | `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, beside the flow through global placement, the placement and floorplan checks and `signoff --early` on the placed database |
 | `make function` | `signoff run signoff/sabie_fca.toml --only lock,design,bench,coverage,mutants` |
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-finish` | the flow up to each stage (8 threads); a stage runs again only when the content of its inputs changes |
-| `make flow-eco` | setup repair on the routed database, written as the `eco` variant that sign-off reads |
+| `make flow-eco` | setup and hold repair on the routed database, written as the `eco` variant that sign-off reads |
 | `make handoff` | GDS, abstract LEF, netlist, SPEF, SDC and a Liberty model per corner in `build/handoff/` |
 | `make signoff` | everything from the RTL to the hand-off views, the own checks, then `signoff run` on every check in both modes |
 | `make flow-ir` | static IR estimate of the grid at the floorplan |
