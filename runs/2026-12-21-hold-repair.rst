@@ -172,3 +172,14 @@ Not done in this run
 * The SRAM clock choice's wire model (0.3 ps a micron) is off by about five times near the macro pins, so five of
   the ten macros (port 0's data0 and tag, port 1's data0, data1 and tag) were clocked 4 to 45 ps after their branch
   mean instead of 50 ps ahead.
+
+A first try of the changes
+--------------------------
+
+A run of commit 112826c (run ``layer-adjust``, ``build/flow``, 8 threads) passed synthesis with no HB cell,
+floorplan and placement, and was stopped in the clock tree stage. With 1.5 ps a micron the SRAM clock pins came 35
+to 120 ps ahead of their branch means (577 to 648 ps at the slow corner, means 683 and 701 ps), which is more than
+the write paths can give: after the tree, setup repair stalled for 25 minutes between -69.3 ps (``u_port0.u_tlb``'s
+``s1_allowed``) and -67.4 ps (``u_port1.u_pipe.u_data1.u_macro/wd_in``), where run ``hold-repair`` had reached
++0.1 ps. Before repair the stage read -238.8 ps of setup and -95.3 ps of hold. The SRAM clock lead and the placement
+density are to be judged separately in the next run.
