@@ -25,7 +25,9 @@ and hold repaired at both corners (setup -0.7 ps on one endpoint, hold +5.0 ps, 
 ended the first iteration with 39,636 violations, nearly all on M2 and M3, and was stopped there. So
 there is still no GDS, no hand-off view and no whole `signoff` run. The flow has since been changed for the next
 run: global routing keeps more of M2 and M3 free, the placement density target is lower, synthesis no longer uses
-the hold buffers, and hold repair after the tree leaves 20 ps of setup slack.
+the hold buffers, and hold repair after the tree leaves 20 ps of setup slack. A first try of those changes (run
+`layer-adjust`) clocked the SRAMs too early for their write paths and was stopped at the clock tree with setup near
+-68 ps, so the SRAM clock lead still needs to be set.
 
 Closed: the specification and models, the RTL and its bench (12 runs), coverage and mutants in CI, the constraints
 for `func` and `shift`, the flow from synthesis through the clock tree and global routing with setup and hold
