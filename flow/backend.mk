@@ -21,12 +21,17 @@ export FCA_HOLD_BUFFER_PERCENT = 10
 # routing had its parasitics (run hold-repair).
 export FCA_HOLD_SETUP_MARGIN   = 20
 # SRAM clock pins: how far ahead of their branch's mean arrival (ps) and
-# within what distance of the pin (um) cts_post.tcl looks for a clock net
-export FCA_SRAM_CLOCK_LEAD  = 50
+# within what distance of the pin (um) cts_post.tcl looks for a clock net.
+# A lead of 50 ps, reached, left the write paths 67 ps short (run
+# layer-adjust); the SRAMs' hold is repaired by buffers instead.
+export FCA_SRAM_CLOCK_LEAD  = 20
 export FCA_SRAM_CLOCK_REACH = 60
-# Delay in ps per um from the chosen net's driver to the macro pin, as
-# measured after the tree in run hold-repair (0.3 had been assumed)
-export FCA_SRAM_CLOCK_WIRE  = 1.5
+# First guess of the delay in ps per um from the chosen net's driver to the
+# macro pin, and the rounds in which each choice is measured and made again.
+# Measurements after the tree gave 1.5 (run hold-repair) and 0.86 (run
+# layer-adjust).
+export FCA_SRAM_CLOCK_WIRE   = 1.0
+export FCA_SRAM_CLOCK_ROUNDS = 3
 # Repair works on the worst tenth of the failing endpoints, which keeps
 # each repair under an hour at this size
 export TNS_END_PERCENT    = 10

@@ -116,16 +116,57 @@ proc fca_arrival {term} {
 }
 
 # Each SRAM goes on a net of its own root gate's tree within
-# FCA_SRAM_CLOCK_REACH um of its clock pin, the one whose arrival, with
-# FCA_SRAM_CLOCK_WIRE ps per um of wire to the pin, comes nearest
-# FCA_SRAM_CLOCK_LEAD ps ahead of its branch's mean. The SRAMs need 50 ps of hold on every input, and in
-# the first pass a clock that came over 40 to 156 um of wire at the branch
-# mean left their write data 99 ps short at the fast corner. An earlier SRAM
-# clock costs the write paths, which start at a register next to the macro,
-# and gives the read paths the same time.
+# FCA_SRAM_CLOCK_REACH um of its clock pin, the one whose arrival at the pin
+# comes nearest FCA_SRAM_CLOCK_LEAD ps ahead of its branch's mean. The SRAMs
+# need 50 ps of hold on every input, and in the first pass a clock that came
+# over 40 to 156 um of wire at the branch mean left their write data 99 ps
+# short at the fast corner. An earlier SRAM clock costs the write paths, which
+# start at a register next to the macro, and gives the read paths the same
+# time: SRAM clocks 35 to 120 ps ahead of the mean left those write paths
+# 67 ps short after repair (run layer-adjust).
+#
+# The first choice takes FCA_SRAM_CLOCK_WIRE ps per um from the driver to the
+# pin. A wire model alone missed by 40 to 90 ps in both directions (runs
+# hold-repair and layer-adjust), so each choice is then measured on placement
+# parasitics, the macro's own delay per um is taken from the measurement,
+# and the choice is made again, for FCA_SRAM_CLOCK_ROUNDS rounds or until no
+# macro moves.
 set sram_lead $::env(FCA_SRAM_CLOCK_LEAD)
 set sram_reach $::env(FCA_SRAM_CLOCK_REACH)
 set sram_wire $::env(FCA_SRAM_CLOCK_WIRE)
+set sram_rounds $::env(FCA_SRAM_CLOCK_ROUNDS)
+
+# Slow-corner clock arrival in ps at a macro's clock pin, "" if untimed
+proc fca_pin_arrival {name} {
+  set times [::clock_arrival::at_vertex [lindex [[sta::find_pin "$name/clk"] vertices] 0] rise]
+  if {![dict exists $times clk_sys slow]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times clk_sys slow]]
+}
+
+# The candidate within reach whose arrival plus wire * distance comes nearest
+# the target; the reach grows by half until one lies within it, as beside the
+# far end of a tall macro
+proc fca_sram_choice {candidates reach wire target} {
+  set best ""
+  while {$best eq ""} {
+    foreach candidate $candidates {
+      lassign $candidate net arrival distance
+      if {$distance > $reach} {
+        continue
+      }
+      set cost [expr {abs($arrival + $wire * $distance - $target)}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $candidate
+        set best_cost $cost
+      }
+    }
+    set reach [expr {$reach * 1.5}]
+  }
+  return $best
+}
+
 foreach entry $::fca_macro_clocks {
   lassign $entry name net_name
   set macro [$block findInst $name]
@@ -137,7 +178,7 @@ foreach entry $::fca_macro_clocks {
   if {![dict exists $means $gate]} {
     error "cts_post.tcl: no registers measured behind $gate, the root gate of $name"
   }
-  set target [expr {[dict get $means $gate] - $sram_lead}]
+  set target($name) [expr {[dict get $means $gate] - $sram_lead}]
   set pin [$macro findITerm clk]
   lassign [$pin getAvgXY] ok pin_x pin_y
   set candidates {}
@@ -157,30 +198,41 @@ foreach entry $::fca_macro_clocks {
   if {![llength $candidates]} {
     error "cts_post.tcl: no timed net below $net_name for $name"
   }
+  set sram_candidates($name) $candidates
+  set sram_wire_of($name) $sram_wire
+  set chosen($name) [fca_sram_choice $candidates $sram_reach $sram_wire $target($name)]
+  $pin connect [lindex $chosen($name) 0]
+}
 
-  # Where no net lies within reach, as beside the far end of a tall macro,
-  # the reach grows by half until one does
-  set reach $sram_reach
-  set best ""
-  while {$best eq ""} {
-    foreach candidate $candidates {
-      lassign $candidate net arrival distance
-      if {$distance > $reach} {
-        continue
-      }
-      set cost [expr {abs($arrival + $sram_wire * $distance - $target)}]
-      if {$best eq "" || $cost < $best_cost} {
-        set best $net
-        set best_cost $cost
-        set best_arrival $arrival
-        set best_distance $distance
-      }
+for {set round 1} {$round <= $sram_rounds} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set moved 0
+  foreach entry $::fca_macro_clocks {
+    set name [lindex $entry 0]
+    lassign $chosen($name) net arrival distance
+    set measured [fca_pin_arrival $name]
+    if {$measured eq ""} {
+      error "cts_post.tcl: clock pin of $name is untimed after its connection"
     }
-    set reach [expr {$reach * 1.5}]
+    puts [format "cts_post: round %d %s clk on %s, %.1f ps at the driver, %.1f um, %.1f ps at the pin, target %.1f ps" \
+      $round $name [$net getName] $arrival $distance $measured $target($name)]
+    if {$distance > 1.0} {
+      set sram_wire_of($name) [expr {max(0.0, ($measured - $arrival) / $distance)}]
+    }
+    set next [fca_sram_choice $sram_candidates($name) $sram_reach $sram_wire_of($name) $target($name)]
+    if {[lindex $next 0] ne $net} {
+      set pin [[$block findInst $name] findITerm clk]
+      $pin disconnect
+      $pin connect [lindex $next 0]
+      set chosen($name) $next
+      incr moved
+    }
   }
-  $pin connect $best
-  puts [format "cts_post: %s clk on %s, arrival %.1f ps at the driver, %.1f um away, target %.1f ps" $name \
-    [$best getName] $best_arrival $best_distance $target]
+  puts "cts_post: round $round moved $moved SRAM clock pins"
+  if {!$moved} {
+    break
+  }
 }
 
 # Long wires to the SRAM clock pins get buffers
