@@ -102,7 +102,7 @@ MSHRs                  4, with address, VPN, id and a store beat    880
 writeback buffer       one 64-byte line, address, state             550
 store buffer           4 merged beats with set, way and beat        560
 TLB                    8 entries of 58 bits                         470
-request FIFO           8 entries of 185 bits                        1,480
+request FIFO           8 entries and the head, of 185 bits          1,665
 response FIFO          16 entries of 169 bits                       2,700
 PLRU                   64 sets of 3 bits                            190
 =====================  ===========================================  =================================
@@ -114,12 +114,12 @@ about 24,000 flops (estimate).
 Port pipeline
 -------------
 
-A fabric request is taken into the request FIFO in ``clk_fab`` and read out in ``clk_sys`` by the TLB stage, which
-is two cycles (registered compare, then the PPN mux) so that 32 entries meet 1 GHz. The TLB stage pops a request
-only with a response slot reserved, and it checks parity, enable and fence there. The translated request then enters
-the port's single arbiter. The arbiter's priority is snoops (mesh VC1), then fills and other responses (mesh VC2),
-then follow-ups (writeback reads, store-buffer writes, parked forwards, requests replayed after a fill), then fabric
-requests.
+A fabric request is taken into the request FIFO in ``clk_fab``, moved into the FIFO's head register in ``clk_sys``
+and read from there by the TLB stage, which is two cycles (registered compare, then the PPN mux) so that 32 entries
+meet 1 GHz. The TLB stage pops a request only with a response slot reserved, and it checks parity, enable and fence
+there. The translated request then enters the port's single arbiter. The arbiter's priority is snoops (mesh VC1),
+then fills and other responses (mesh VC2), then follow-ups (writeback reads, store-buffer writes, parked forwards,
+requests replayed after a fill), then fabric requests.
 
 =====  ============================================================================================================
 Stage  Work
@@ -221,6 +221,14 @@ Fabric side
 
 The request FIFO has 8 entries. Its fabric side sees a pop about three fabric cycles after it happens, and 8 entries
 keep ``fabN_req_ready`` high in a stream. Parity is checked on the fabric side and carried as one bit.
+
+The request FIFO's read side is first-word-fall-through, with a head register and its valid bit in ``clk_sys``. With
+the TLB compare fed straight from the FIFO's read mux, the path into the lookup registers took about 910 ps of the
+1,000 ps period after clock tree synthesis and left nothing for clock skew, so the compare now starts from the head
+flops. The oldest word moves into the head whenever the head is empty or popped, so the TLB stage can still pop one
+request per cycle. Its entry is freed as it moves, which is never later than the pop. A request that reaches an
+empty FIFO spends one more ``clk_sys`` cycle there before the TLB stage sees it. The head is emptied whenever the
+read side is not active, so a reset of either side drops the word it holds along with the rest of the FIFO.
 
 Responses and invalidations share one response FIFO of 16 entries and reach the fabric in the order pushed. A
 request leaves the request FIFO only with one response slot reserved. A synonym invalidation is pushed like any

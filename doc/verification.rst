@@ -157,10 +157,10 @@ analysis uses.
        each pair the tile must serve both ports and a soft read.
      - DR-3, DR-7
    * - ``+test=reset_fab``
-     - ``rst_fab_n`` alone, twice: with a page fault, a held soft access and a held miss, then with a soft access
-       waiting. Requests in flight are dropped without response, snoops go on, the first request and a register
-       read after the reset are served, shadow FIFOs return to reset, plain and fault registers are kept, the
-       waiting access ends with code 3 and no fence.
+     - ``rst_fab_n`` alone, twice: with a page fault and a load queued behind it, a held soft access and a held
+       miss, then with a soft access waiting. Requests in flight are dropped without response, snoops go on, the
+       first request and a register read after the reset are served, shadow FIFOs return to reset, plain and fault
+       registers are kept, the waiting access ends with code 3 and no fence.
      - DR-7
    * - ``+test=reset_reg``
      - ``rst_reg_n`` alone, three times during traffic: ``reg_irq`` low during the reset, a waiting read and a sent

@@ -1,8 +1,9 @@
 // Fabric request and response FIFOs of one memory port, with the fabric pin registers.
-// Requests cross from clk_fab to clk_sys through an 8-entry FIFO after a parity check at the pins, and responses and
-// invalidations cross back through one 16-entry FIFO that the fabric side drains every fabric cycle. Response slots
-// are reserved before a request leaves the request FIFO, and invalidations take the unreserved slots or, when none is
-// left, raise a sticky overflow that is later delivered as a flush flag or an "invalidate all" entry.
+// Requests cross from clk_fab to clk_sys through an 8-entry FIFO with a registered head, after a parity check at the
+// pins, and responses and invalidations cross back through one 16-entry FIFO that the fabric side drains every fabric
+// cycle. Response slots are reserved before a request leaves the request FIFO, and invalidations take the unreserved
+// slots or, when none is left, raise a sticky overflow that is later delivered as a flush flag or an "invalidate all"
+// entry.
 module fca_fabric_fifos (
   input  logic         clk,
   input  logic         gated_clk,
@@ -95,8 +96,9 @@ module fca_fabric_fifos (
   assign pin_parity_ok = ~^{pin_op, pin_id, pin_addr, pin_data, pin_mask, pin_parity};
 
   fca_dc_fifo #(
-    .WIDTH (REQ_WIDTH),
-    .DEPTH (REQ_DEPTH)
+    .WIDTH           (REQ_WIDTH),
+    .DEPTH           (REQ_DEPTH),
+    .OUTPUT_REGISTER (1)
   ) u_req_fifo (
     .write_clk          (clk_fab),
     .write_reset        (fab_reset),

@@ -2511,10 +2511,11 @@ package fca_tb_tests_pkg;
       setup_tile(32'h2F);
       fill_register_channels(plain_value);
 
-      phase("port 1 stopped by a page fault with a soft access held, port 0 behind a held miss");
+      phase("port 1 stopped by a page fault with a load behind it and a soft access held, port 0 behind a held miss");
       request = make_request(1, 0, {27'h0077000, 6'd3, 2'd0}, 0, X_FAULT);
       issue(1, request);
       expect_fault(1, 27'h0077000, 0, request.id);
+      issue(1, make_request(1, 0, {27'h0077001, 6'd3, 2'd0}, 0, X_FAULT));
       reg_read(A_FAULT_VA + 16'h40, fault_va);
       reg_read(A_FAULT_INFO + 16'h40, fault_info);
       reply_auto = 0;

@@ -6,7 +6,8 @@
 // register of the handshake a known value after power-up.
 module fca_dc_fifo #(
   parameter WIDTH = 8,
-  parameter DEPTH = 8
+  parameter DEPTH = 8,
+  parameter OUTPUT_REGISTER = 0
 ) (
   input  logic                   write_clk,
   input  logic                   write_reset,
@@ -52,6 +53,7 @@ module fca_dc_fifo #(
   logic             read_sees_write_request;
   logic             read_write_request_delayed;
   logic             read_clear;
+  logic             read_available;
   logic             read_take;
   logic [ABITS:0]   read_bin;
   logic [ABITS:0]   read_bin_next;
@@ -179,10 +181,39 @@ module fca_dc_fifo #(
   assign read_clear = read_ack || read_sees_write_request;
 
   // read pointer
-  assign read_valid = read_active && (read_gray != read_write_gray);
-  assign read_take = read_pop && read_valid;
+  assign read_available = read_active && (read_gray != read_write_gray);
   assign read_bin_next = read_bin + 1'b1;
-  assign read_data = entry[read_bin[ABITS-1:0]];
+
+  if (OUTPUT_REGISTER) begin : g_head
+    logic             head_valid;
+    logic [WIDTH-1:0] head_data;
+
+    // The oldest word is copied into a head register, so the read mux ends here and not in the consumer's first
+    // stage. A word moves up whenever the head is empty or popped, which keeps one word per cycle. The head is
+    // emptied whenever the side is not active, so a reset of either side leaves no stale word behind.
+    assign read_take = read_available && (!head_valid || read_pop);
+
+    always_ff @(posedge read_clk) begin
+      if (!read_active)
+        head_valid <= 1'b0;
+      else if (read_take)
+        head_valid <= 1'b1;
+      else if (read_pop)
+        head_valid <= 1'b0;
+    end
+
+    always_ff @(posedge read_clk) begin
+      if (read_take)
+        head_data <= entry[read_bin[ABITS-1:0]];
+    end
+
+    assign read_valid = read_active && head_valid;
+    assign read_data = head_data;
+  end else begin : g_mux
+    assign read_valid = read_available;
+    assign read_take = read_pop && read_available;
+    assign read_data = entry[read_bin[ABITS-1:0]];
+  end
 
   always_ff @(posedge read_clk) begin
     if (read_clear) begin
