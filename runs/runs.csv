@@ -12,3 +12,5 @@ date,run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-21,hold-repair-route,2026-12-21-hold-repair.rst,5_2_route,,,,,39636,,"detailed routing stopped early in its second iteration; the first ended with 39,636 violations, nearly all on M2 and M3, after 1 h 48 min and 38 GB"
 2026-12-21,layer-adjust-cts,2026-12-21-hold-repair.rst,4_1_cts,-67.4,,,,,,"commit 112826c; stopped during setup repair after the tree (stalled between -69.3 and -67.4 ps); SRAM clocks 35 to 120 ps ahead of their branch means; hold not reached"
 2026-12-21,sram-measured-cts,2026-12-21-sram-measured.rst,4_1_cts,-70.4,,,,,,"commit d952f18; SRAM clock pins by measured arrival (nine of ten within 16 ps of target); stopped during setup repair after the tree, stalled at -70.4 ps on u_port0.u_tlb.s1_allowed from the request FIFO's read pointer"
+2026-12-21,layer-reroute-grt,2026-12-21-layer-reroute.rst,5_1_grt,-9.1,,-11.9,0,,,"run hold-repair's global-route database routed again with 0.50/0.40/0.20 layer adjustments, no repair; M2 demand 244,685 (was 312,124), M3 448,481 (was 529,766)"
+2026-12-21,layer-reroute-route,2026-12-21-layer-reroute.rst,5_2_route,,,,,33711,,"first iteration 1 h 54 min, 37.6 GB, 33,711 violations (39,636 before); stopped at 20% of the second iteration after 33 min"
