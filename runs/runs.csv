@@ -14,3 +14,5 @@ date,run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-21,sram-measured-cts,2026-12-21-sram-measured.rst,4_1_cts,-70.4,,,,,,"commit d952f18; SRAM clock pins by measured arrival (nine of ten within 16 ps of target); stopped during setup repair after the tree, stalled at -70.4 ps on u_port0.u_tlb.s1_allowed from the request FIFO's read pointer"
 2026-12-21,layer-reroute-grt,2026-12-21-layer-reroute.rst,5_1_grt,-9.1,,-11.9,0,,,"run hold-repair's global-route database routed again with 0.50/0.40/0.20 layer adjustments, no repair; M2 demand 244,685 (was 312,124), M3 448,481 (was 529,766)"
 2026-12-21,layer-reroute-route,2026-12-21-layer-reroute.rst,5_2_route,,,,,33711,,"first iteration 1 h 54 min, 37.6 GB, 33,711 violations (39,636 before); stopped at 20% of the second iteration after 33 min"
+2026-12-21,fifo-head-cts,2026-12-21-fifo-head.rst,4_1_cts,-39.3,,-83.9,,,,"RTL 6d613d1 (registered request FIFO head), flow 83a288d, 4 threads; stopped in setup repair after the tree at -39.3 ps on port 0's tag write row; hold is the figure before repair"
+2026-12-21,gate-split-cts,2026-12-21-fifo-head.rst,4_1_cts,-46.2,,-88.0,,,,"flow 7901101: 161 wide clock gates split into 801 more; setup before repair -461.3 ps; stopped at -46.2 ps on the same register; hold is the figure before repair"
