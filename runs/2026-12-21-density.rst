@@ -1,0 +1,56 @@
+Run density-045: a lower placement density, and a routing probe on it
+=====================================================================
+
+This run took the synthesized netlist and floorplan of run ``gate-split`` (RTL of commit 6d613d1, flow of commit
+7901101) through placement and the clock tree on 4 threads with a placement density target of 0.45 in place of 0.55,
+set on the command line (``build/d45``). A probe then took its placement through the clock tree without repair,
+global routing with the flow's layer adjustments and one iteration of detailed routing on 8 threads (``build/d45x``),
+to compare with run ``layer-reroute``.
+
+Cell density in bins of 5.4 um, on the placed databases (before the tree) and on run ``layer-reroute``'s global-route
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Median
+     - 90th percentile
+     - Maximum
+   * - layer-reroute, density 0.60, after the tree and repair
+     - 56%
+     - 68%
+     - 84%
+   * - gate-split, density 0.55, placed
+     - 49%
+     - 56%
+     - 67%
+   * - density-045, placed
+     - 45%
+     - 50%
+     - 57%
+
+Clock tree and repair
+---------------------
+
+The tree's mean arrivals rose to 733 to 758 ps at the slow corner (694 ps in run ``gate-split``), as the registers
+spread further. Setup read -399.2 ps and hold -100.6 ps before repair. Setup repair took 40 minutes and stopped at
+-48.0 ps on port 1's tag write row, and hold repair added 4,373 cells and left setup at -49.6 ps and hold at +1.9 ps.
+Read again in OpenSTA on the stage's database, the tag write row path of port 0 shows where the time goes: its
+launching register is clocked 141 ps after the capturing one::
+
+   Startpoint: u_port0.u_pipe.c_pa[8]$_DFF_P_
+   Endpoint: u_port0.u_pipe.w_row[159]$_DFF_P_
+           868.6  868.6   clock network delay (propagated)
+                 1744.5   data arrival time
+           727.3 1727.3   clock network delay (propagated)
+            81.1 1778.4   clock reconvergence pessimism
+                   14.8   slack (MET)
+
+Routing probe
+-------------
+
+Global routing used 48.6% of the reduced M2 capacity and 51.2% of M3, with no overflow and 1,035,916 um of wire (8%
+more than at 0.60). Detailed routing's first iteration went at the pace of run ``layer-reroute`` (30% done after
+17 min 20 s with 7,695 violations there, against 14 min 43 s and 7,129), so the cell density is not what holds
+detailed routing back.

@@ -17,17 +17,28 @@ The tile is implemented flat in ASAP7 as one level, `sabie_fca`, with ten SRAM m
 
 The design is **not signed off**. RTL freeze is declared at commit 1807e81, whose synthesized netlist sets the
 outline: die 258.660 x 199.530 um (51,610 um2), core 256.500 x 197.370 um at 54% starting utilization
-(`flow/outline.mk`). One RTL change followed the freeze, in commit b58cca4, for the four-state check's failure (12 of
-17 control outputs unknown after reset): during `rst_sys_n` the dual-clock FIFOs now hold their reset requests high.
+(`flow/outline.mk`). Two RTL changes followed the freeze, each for a failing result:
 
-The latest run, `hold-repair`, took that RTL from synthesis through the clock tree and global routing with setup
-and hold repaired at both corners (setup -0.7 ps on one endpoint, hold +5.0 ps, no overflow). Its detailed routing
-ended the first iteration with 39,636 violations, nearly all on M2 and M3, and was stopped there. So
-there is still no GDS, no hand-off view and no whole `signoff` run. The flow has since been changed for the next
-run: global routing keeps more of M2 and M3 free, the placement density target is lower, synthesis no longer uses
-the hold buffers, and hold repair after the tree leaves 20 ps of setup slack. A first try of those changes (run
-`layer-adjust`) clocked the SRAMs too early for their write paths and was stopped at the clock tree with setup near
--68 ps, so the SRAM clock lead still needs to be set.
+| Commit | Change | Result that asked for it |
+|---|---|---|
+| b58cca4 | the dual-clock FIFOs hold their reset requests high during `rst_sys_n` | four-state check: 12 of 17 control outputs unknown after reset |
+| 6d613d1 | the port request FIFOs have a registered head, so the TLB compare starts from flops | setup repair after the tree stalled at -70.4 ps on `u_port0.u_tlb.s1_allowed`, a 913 ps path (run `sram-measured`) |
+
+Run `hold-repair` (RTL of commit b58cca4) is still the last one repaired through global routing (setup -0.7 ps on
+one endpoint, hold +5.0 ps, no overflow). Its detailed routing did not converge: the first iteration ended with
+39,636 violations after 1 h 48 min, and with M2 and M3 held back at global route (run `layer-reroute`) with
+33,711 after 1 h 54 min, the second iteration then heading for three hours. So there is still no GDS, no hand-off
+view and no whole `signoff` run. Runs since then, each stopped during setup repair after the tree:
+
+* `sram-measured` (commit d952f18): the SRAM clock pins now join the tree net whose measured arrival comes nearest
+  20 ps ahead of the branch mean, and nine of ten land within 16 ps; repair stalled on the TLB compare (see above).
+* `fifo-head` and `gate-split` (RTL of commit 6d613d1): the TLB compare is off the failing list; repair stalls near
+  -40 ps on port 0's tag write row (`w_row`), which takes the tag SRAM's read data through the hit compare.
+  Splitting wide clock gates (commit 7901101) gave no gain in worst slack.
+* `density-045` (placement density 0.45 on the command line): repair after the tree ended at -49.6 ps setup and
+  +1.9 ps hold. The tag write row's launching register is clocked 141 ps after its capturing one, so the skew
+  between leaf clock gates, not the logic alone, sets the worst paths. A detailed-routing probe on this placement
+  went at the pace of run `layer-reroute`, so cell density does not explain the slow detailed routing.
 
 Closed: the specification and models, the RTL and its bench (12 runs), coverage and mutants in CI, the constraints
 for `func` and `shift`, the flow from synthesis through the clock tree and global routing with setup and hold
@@ -39,7 +50,8 @@ Open, each listed in `signoff/pending`:
 
 * detailed routing, GDS and every check that needs them (layout, decks, timing sign-off with extracted parasitics,
   power, IR);
-* setup at global route, -0.7 ps at the slow corner on one endpoint;
+* setup: -0.7 ps at global route on one endpoint in run `hold-repair`; with the RTL of commit 6d613d1, repair after
+  the tree stalls near -40 ps on port 0's tag write row;
 * standard-cell power in idle (22.5% of full load, limit 15%) and partial load (62.2%, limit 60%), measured with
   placement parasitics on the global-route database;
 * the `rtl` comparison on a final netlist (it passes on the synthesized netlist of run `hold-repair`).
