@@ -20,10 +20,6 @@ export FCA_HOLD_BUFFER_PERCENT = 10
 # put on the SRAM write-data paths there cost up to 37 ps of setup once global
 # routing had its parasitics (run hold-repair).
 export FCA_HOLD_SETUP_MARGIN   = 20
-# Most registers behind one leaf clock gate; wider gates are split by
-# location before the tree is built
-export FCA_CLOCK_GATE_SINKS = 32
-
 # SRAM clock pins: how far ahead of their branch's mean arrival (ps) and
 # within what distance of the pin (um) cts_post.tcl looks for a clock net.
 # A lead of 50 ps, reached, left the write paths 67 ps short (run
