@@ -34,7 +34,7 @@ view and no whole `signoff` run. Runs since then, each stopped during setup repa
   20 ps ahead of the branch mean, and nine of ten land within 16 ps; repair stalled on the TLB compare (see above).
 * `fifo-head` and `gate-split` (RTL of commit 6d613d1): the TLB compare is off the failing list; repair stalls near
   -40 ps on port 0's tag write row (`w_row`), which takes the tag SRAM's read data through the hit compare.
-  Splitting wide clock gates (commit 7901101) gave no gain in worst slack.
+  Splitting wide clock gates (commit 7901101) gave no gain in worst slack and was taken out again.
 * `density-045` (placement density 0.45 on the command line): repair after the tree ended at -49.6 ps setup and
   +1.9 ps hold. The tag write row's launching register is clocked 141 ps after its capturing one, so the skew
   between leaf clock gates, not the logic alone, sets the worst paths. A detailed-routing probe on this placement
@@ -75,8 +75,8 @@ The figures below come from run `hold-repair` (RTL of commit b58cca4, flow of co
 | scan flush through every chain | no mismatch | 16 chains, 23,532 flops, no mismatch | `scripts/scan_flush.py`, global-route netlist of run `hold-repair` |
 | macro area | at least 14,348 um2 | 14,348 um2 (ten macros) | run `tlb8-placement` |
 | cells | about 50,000 planned, 100,000 ceiling | 90,565 at synthesis, 96,416 placed with taps, tree and repair | run `hold-repair` |
-| line and branch coverage | at least 90% | 98.9% lines, 98.3% branches | `signoff --only coverage`, commit 9445076 |
-| mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 20 of 20 | `signoff --only mutants`, commit 9445076 |
+| line and branch coverage | at least 90% | 98.9% lines, 98.3% branches | `signoff --only coverage`, commit 6d613d1 |
+| mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 20 of 20 | `signoff --only mutants`, commit 6d613d1 |
 
 The cell count is far above the first estimate of 50,000, because the FIFOs and mesh buffers hold about 24,500
 flip-flops. `TLB_ENTRIES` is set to 8, the nearest accepted size (`doc/plan.rst` gives the numbers). From the freeze
