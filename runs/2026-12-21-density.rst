@@ -54,3 +54,14 @@ Global routing used 48.6% of the reduced M2 capacity and 51.2% of M3, with no ov
 more than at 0.60). Detailed routing's first iteration went at the pace of run ``layer-reroute`` (30% done after
 17 min 20 s with 7,695 violations there, against 14 min 43 s and 7,129), so the cell density is not what holds
 detailed routing back.
+
+Clock gates of two registers or more
+------------------------------------
+
+402 of the 749 leaf clock gates in the synthesized netlist gate a single register. A trial synthesis with Yosys's
+``clockgate -min_net_size 2`` (a copy of ``flow/scripts/synth.tcl`` outside the repository, ``build/mns``) left 347
+gates and 92,585 cells, and by a count of clock pins behind gates 91.0% of the flip-flops stay gated. Taken through
+placement (density 0.55) and the tree without the gate split, it read -331.4 ps of setup and -160.4 ps of hold
+before repair, and setup repair stood at -38.1 ps on port 1's tag write row after 1,080 iterations, when this record
+was written, about where run ``fifo-head`` stalled. The trial does not change the worst path, and the flow keeps
+every clock gate.
