@@ -51,9 +51,17 @@ Routing probe
 -------------
 
 Global routing used 48.6% of the reduced M2 capacity and 51.2% of M3, with no overflow and 1,035,916 um of wire (8%
-more than at 0.60). Detailed routing's first iteration went at the pace of run ``layer-reroute`` (30% done after
-17 min 20 s with 7,695 violations there, against 14 min 43 s and 7,129), so the cell density is not what holds
-detailed routing back.
+more than at 0.60). Detailed routing's first iteration took 2 h 44 min and 39.5 GB and ended with
+33,386 violations, against 1 h 54 min and 33,711 in run ``layer-reroute``, nearly all again on M2 and M3::
+
+   [INFO DRT-0199]   Number of violations = 33386.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Recheck             20      0   6079      0   3716      0    976      0    180      0     11      0      0
+   Short                0      1   2386     97    778     18    500     63    338      6     31      2      6
+   eolKeepOut           0      0   9420      0    898      0    682      0    165      0     15      0      0
+
+So the cell density is not what holds detailed routing back. The probe was stopped as its second iteration began,
+before it wrote its violation report, so where the violations lie is not yet known.
 
 Clock gates of two registers or more
 ------------------------------------

@@ -38,7 +38,8 @@ view and no whole `signoff` run. Runs since then, each stopped during setup repa
 * `density-045` (placement density 0.45 on the command line): repair after the tree ended at -49.6 ps setup and
   +1.9 ps hold. The tag write row's launching register is clocked 141 ps after its capturing one, so the skew
   between leaf clock gates, not the logic alone, sets the worst paths. A detailed-routing probe on this placement
-  went at the pace of run `layer-reroute`, so cell density does not explain the slow detailed routing.
+  ended its first iteration with 33,386 violations after 2 h 44 min, so cell density does not explain the slow
+  detailed routing.
 
 Closed: the specification and models, the RTL and its bench (12 runs), coverage and mutants in CI, the constraints
 for `func` and `shift`, the flow from synthesis through the clock tree and global routing with setup and hold
