@@ -4,6 +4,13 @@ FLOW_HOME     ?= /opt/orfs/flow
 FCA_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK     ?= $(FCA_ROOT)/build/flow
 FLOW_THREADS  ?= 8
+# Detailed routing may run on more threads than the earlier stages; its own
+# stamp then changes alone
+FLOW_ROUTE_THREADS ?= $(FLOW_THREADS)
+# Extra ORFS variables of the routing stage, part of its stamp: for a pass that
+# must reach the GDS in a session, DETAILED_ROUTE_END_ITERATION=0
+# SKIP_ANTENNA_REPAIR_POST_DRT=1 stops after the router's first iteration
+FLOW_ROUTE_ARGS ?=
 FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/sabie_fca/base
 FLOW_REPORTS   = $(FLOW_WORK)/reports/asap7/sabie_fca/base
 PLACED_ODB     = $(FLOW_RESULTS)/3_4_place_resized.odb
@@ -67,13 +74,16 @@ flow-cts: flow-place
 # grt_post.tcl repairs hold afterwards with a bound on its buffers.
 FLOW_GRT_HOLD_MARGIN = -500
 
+# grt_pre.tcl takes the tree's non-default rules off before global routing.
 flow-grt: flow-cts
-	$(STAGE) --name grt --after $(FLOW_STAMPS)/cts.sha --inputs $(FLOW_BACKEND) flow/scripts/grt_post.tcl \
-	  --outputs $(FLOW_RESULTS)/5_1_grt.odb -- $(ORFS) HOLD_SLACK_MARGIN=$(FLOW_GRT_HOLD_MARGIN) do-5_1_grt
+	$(STAGE) --name grt --after $(FLOW_STAMPS)/cts.sha --inputs $(FLOW_BACKEND) flow/scripts/grt_pre.tcl \
+	  flow/scripts/grt_post.tcl --outputs $(FLOW_RESULTS)/5_1_grt.odb -- $(ORFS) HOLD_SLACK_MARGIN=$(FLOW_GRT_HOLD_MARGIN) \
+	  PRE_GLOBAL_ROUTE_TCL=$(FCA_ROOT)/flow/scripts/grt_pre.tcl do-5_1_grt
 
 flow-route: flow-grt
 	$(STAGE) --name route --after $(FLOW_STAMPS)/grt.sha --inputs $(FLOW_BACKEND) \
-	  --outputs $(FLOW_RESULTS)/5_route.odb -- $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  --outputs $(FLOW_RESULTS)/5_route.odb -- $(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) $(FLOW_ROUTE_ARGS) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Fill, final report and GDS. The database and DEF are written before
 # extraction.
