@@ -4,8 +4,8 @@ FLOW_HOME     ?= /opt/orfs/flow
 FCA_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK     ?= $(FCA_ROOT)/build/flow
 FLOW_THREADS  ?= 8
-# Detailed routing may run on more threads than the earlier stages; its own
-# stamp then changes alone
+# Global and detailed routing may run on more threads than the earlier
+# stages; their own stamps then change alone
 FLOW_ROUTE_THREADS ?= $(FLOW_THREADS)
 # Extra ORFS variables of the routing stage, part of its stamp: for a pass that
 # must reach the GDS in a session, DETAILED_ROUTE_END_ITERATION=0
@@ -68,17 +68,15 @@ flow-cts: flow-place
 	  flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
 	  --outputs $(FLOW_RESULTS)/4_cts.odb -- $(ORFS) do-cts
 
-# The stock repair at global route runs without hold: a margin far below any
-# slack turns hold off there. Unbounded, it added 12,800 buffers in 20
-# minutes at the clock tree stage of the first pass without converging.
-# grt_post.tcl repairs hold afterwards with a bound on its buffers.
-FLOW_GRT_HOLD_MARGIN = -500
-
-# grt_pre.tcl takes the tree's non-default rules off before global routing.
+# The stock repair at global route is skipped (SKIP_INCREMENTAL_REPAIR):
+# grt_post.tcl repairs slew and capacitance and then hold with a bound on its
+# buffers, and the ECO stage repairs setup on the routed database. grt_pre.tcl
+# takes the tree's non-default rules off before global routing. Global
+# routing's pin access runs on the routing stages' threads.
 flow-grt: flow-cts
 	$(STAGE) --name grt --after $(FLOW_STAMPS)/cts.sha --inputs $(FLOW_BACKEND) flow/scripts/grt_pre.tcl \
-	  flow/scripts/grt_post.tcl --outputs $(FLOW_RESULTS)/5_1_grt.odb -- $(ORFS) HOLD_SLACK_MARGIN=$(FLOW_GRT_HOLD_MARGIN) \
-	  PRE_GLOBAL_ROUTE_TCL=$(FCA_ROOT)/flow/scripts/grt_pre.tcl do-5_1_grt
+	  flow/scripts/grt_post.tcl --outputs $(FLOW_RESULTS)/5_1_grt.odb -- $(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) \
+	  SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(FCA_ROOT)/flow/scripts/grt_pre.tcl do-5_1_grt
 
 flow-route: flow-grt
 	$(STAGE) --name route --after $(FLOW_STAMPS)/grt.sha --inputs $(FLOW_BACKEND) \

@@ -1,10 +1,14 @@
-# After global routing and its setup repair: hold repair on the global-route
-# parasitics, bounded like the one after the clock tree, then the new cells
-# routed incrementally. The stock repair at this stage runs with its hold
-# margin far below any slack (flow.mk), so that setup is repaired there alone.
+# After global routing: electrical repair and hold repair on the global-route
+# parasitics, the latter bounded like the one after the clock tree, then the
+# new cells routed incrementally. The stock setup repair at this stage is
+# skipped (flow.mk): in run first-gds it oscillated between -29 and -47 ps for
+# 75 minutes over 1,250 passes without converging. Setup is repaired by the
+# ECO stage on the routed database with extracted parasitics.
 
 log_cmd global_route -start_incremental
 estimate_parasitics -global_routing
+report_worst_slack -max
+repair_design_helper
 report_worst_slack -min
 set before [llength [get_cells *]]
 repair_timing -hold -hold_margin $::env(FCA_HOLD_MARGIN) \

@@ -108,11 +108,12 @@ for the protocol models. `build/` holds everything generated.
 |---|---|
 | `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, beside the flow through global placement, the placement and floorplan checks and `signoff --early` on the placed database |
 | `make function` | `signoff run signoff/sabie_fca.toml --only lock,design,bench,coverage,mutants` |
-| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-finish` | the flow up to each stage (8 threads); a stage runs again only when the content of its inputs changes |
+| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-finish` | the flow up to each stage (`FLOW_THREADS`, default 8; detailed routing takes `FLOW_ROUTE_THREADS` and extra ORFS settings from `FLOW_ROUTE_ARGS`); a stage runs again only when the content of its inputs or its command changes |
 | `make flow-eco` | setup and hold repair on the routed database, written as the `eco` variant that sign-off reads |
 | `make handoff` | GDS, abstract LEF, netlist, SPEF, SDC and a Liberty model per corner in `build/handoff/` |
 | `make signoff` | everything from the RTL to the hand-off views, the own checks, then `signoff run` on every check in both modes |
 | `make flow-ir` | static IR estimate of the grid at the floorplan |
+| `flow/scripts/route_probe.sh DB 'x0 y0 x1 y1' DIR` | detailed routing of one window of a database, to judge a routing change in minutes |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
 | `make checks` | the project's own checks of the targets that `signoff` does not measure (about 45 minutes), then a summary that fails on any miss that `signoff/pending` does not list; `make checks-faults` shows each check and the summary failing on a bad input |
 
