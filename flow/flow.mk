@@ -30,7 +30,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' SKIP_REPORT_METRICS=1
 
 .PHONY: flow-synth flow-outline flow-floorplan flow-place flow-cts flow-grt flow-route flow-finish flow-gds flow-eco flow-eco-run flow-handoff \
-  flow-ir flow-checks flow-early flow-ci flow-image flow-clean
+  flow-ir flow-checks flow-early flow-ci flow-image flow-route-image flow-clean
 
 # Stages run again only when their inputs' content changes, whatever their
 # dates, so that a fresh checkout keeps the results in build/
@@ -143,6 +143,14 @@ flow-image:
 	  $(ORFS) run RUN_SCRIPT=$(FCA_ROOT)/flow/scripts/image.tcl RUN_LOG_NAME_STEM=image
 	$(PYTHON_EXE) $(FCA_ROOT)/flow/scripts/image.py --boxes $(FLOW_REPORTS)/placement_boxes.txt \
 	  --out $(FLOW_REPORTS)/placement.png --width 800
+
+# Routed picture: the routed database's boxes with the detailed router's
+# violation markers
+flow-route-image:
+	FCA_PLACED_ODB=$(FLOW_RESULTS)/5_route.odb FCA_BOXES=$(FLOW_REPORTS)/route_boxes.txt \
+	  $(ORFS) run RUN_SCRIPT=$(FCA_ROOT)/flow/scripts/image.tcl RUN_LOG_NAME_STEM=route_image
+	$(PYTHON_EXE) $(FCA_ROOT)/flow/scripts/image.py --boxes $(FLOW_REPORTS)/route_boxes.txt \
+	  --drc $(FLOW_REPORTS)/5_route_drc.rpt --out $(FLOW_REPORTS)/route.png --width 800
 
 # CI: through global placement, then the checks and the early sign-off
 flow-ci: flow-place

@@ -90,6 +90,15 @@ The logic window without the rules, routed on to its fourth iteration::
    iteration 2      99 violations   cpu 12 min 29 s   elapsed  3 min 30 s
    iteration 3       0 violations   cpu  2 min 14 s   elapsed     59 s
 
+The north window without the rules (``flow/scripts/route_probe.sh`` of commit 71bf4a1, on the same database)
+converged likewise::
+
+   iteration 0   3,384 violations   cpu 54 min 18 s   elapsed 14 min 00 s
+   iteration 1     469 violations   cpu 58 min 15 s   elapsed 15 min 31 s
+   iteration 2     294 violations   cpu 21 min 12 s   elapsed  5 min 40 s
+   iteration 3      14 violations   cpu  8 min 18 s   elapsed  2 min 18 s
+   iteration 4       0 violations   cpu     13 s      elapsed     10 s
+
 Scaled by cell count (8,000 of about 103,000 instances), the whole design would need about 23 CPU hours, some
 three hours on 8 threads; this is an estimate, not a run.
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Placement picture of sabie_fca from the boxes that image.tcl writes."""
 import argparse
+import re
 
 import klayout.db as db
 import klayout.lay as lay
@@ -9,6 +10,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--boxes", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=900)
+parser.add_argument("--drc", help="detailed router's violation report: each marker drawn as a 1 um red square")
 args = parser.parse_args()
 
 # Drawing order and colours by kind
@@ -20,6 +22,7 @@ styles = {
     "macro": (0x2b3a55, 0x111827, 0),
     "pad": (0xd98c8c, 0xb04545, 9),
     "pin": (0xb91c1c, 0xb91c1c, 0),
+    "marker": (0xe11d48, 0xe11d48, 0),
 }
 
 layout = db.Layout()
@@ -35,6 +38,21 @@ with open(args.boxes) as text:
                                                     db.Point(x0, y1), db.Point(x0, y0)], 400))
         else:
             top.shapes(layers[kind]).insert(db.Box(x0, y0, x1, y1))
+
+markers = 0
+if args.drc:
+    pattern = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)")
+    with open(args.drc) as text:
+        for line in text:
+            found = pattern.search(line)
+            if found:
+                x0, y0, x1, y1 = (float(n) for n in found.groups())
+                cx, cy = int((x0 + x1) / 2 / layout.dbu), int((y0 + y1) / 2 / layout.dbu)
+                top.shapes(layers["marker"]).insert(db.Box(cx - 500, cy - 500, cx + 500, cy + 500))
+                markers += 1
+    if markers == 0 and "violation type" in open(args.drc).read():
+        raise SystemExit(f"image.py: no marker box could be read from {args.drc}")
+    print(f"image.py: {markers} router markers drawn")
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
