@@ -20,3 +20,4 @@ date,run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-21,density-045-probe,2026-12-21-density.rst,5_2_route,,,,0,33386,,"tree without repair, global route with the flow's layer adjustments, 8 threads; first iteration 2 h 44 min, 39.5 GB; stopped as the second began"
 2026-12-21,route-probe,2026-12-21-route-probe.rst,5_2_route,,,,0,2202,,"windows of the density-045 probe database, 4 threads; logic window 100-160 x 0-45 um: first iteration 745 s and 2,202 violations without the tree's non-default rules against 1,692 s and 2,544 with them; 0 violations after the fourth iteration"
 2026-12-21,cts-leaf,2026-12-21-cts-leaf.rst,4_1_cts,-10.7,,3.5,,,,"BUFx4 leaf buffers, no dummy loads, no non-default rules (CTS_ARGS on the command line), 4 threads, build/cts2; idle 23.7% and partial 63.4% of full load with placement parasitics, against 23.4% and 62.8% for the flow's tree; not taken"
+2026-12-21,first-gds,2026-12-21-first-gds.rst,6_final,-76.9,-25380,-4.9,0,30427,,"RTL 6d613d1, flow b9855c8; CTS 4 threads, routing 8 threads, router stopped after its first iteration (42 min); signoff timing on the extracted layout, no ECO; 1,503 LVS shorts"

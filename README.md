@@ -11,7 +11,7 @@ Embedded FPGAs", sections II-B to II-F.
 The tile is implemented flat in ASAP7 as one level, `sabie_fca`, with ten SRAM macros: per port four
 `fakeram_256x128` data macros (one per way) and one `fakeram7_64x256` tag macro.
 
-<img src="runs/2026-12-21-hold-repair.png" width="480" alt="sabie_fca after global routing">
+<img src="runs/2026-12-21-first-gds-route.png" width="480" alt="sabie_fca after one detailed-routing iteration, router markers in red">
 
 ## Status
 
@@ -24,58 +24,49 @@ outline: die 258.660 x 199.530 um (51,610 um2), core 256.500 x 197.370 um at 54%
 | b58cca4 | the dual-clock FIFOs hold their reset requests high during `rst_sys_n` | four-state check: 12 of 17 control outputs unknown after reset |
 | 6d613d1 | the port request FIFOs have a registered head, so the TLB compare starts from flops | setup repair after the tree stalled at -70.4 ps on `u_port0.u_tlb.s1_allowed`, a 913 ps path (run `sram-measured`) |
 
-Run `hold-repair` (RTL of commit b58cca4) is still the last one repaired through global routing (setup -0.7 ps on
-one endpoint, hold +5.0 ps, no overflow). Its detailed routing did not converge: the first iteration ended with
-39,636 violations after 1 h 48 min, and with M2 and M3 held back at global route (run `layer-reroute`) with
-33,711 after 1 h 54 min, the second iteration then heading for three hours. So there is still no GDS, no hand-off
-view and no whole `signoff` run. Runs since then, each stopped during setup repair after the tree:
+Run `first-gds` (RTL of commit 6d613d1, flow of commit b9855c8, recorded in `runs/2026-12-21-first-gds.rst`) took
+the design to a GDS with detailed routing stopped on purpose after its first iteration (30,427 router violations),
+and ran `signoff` on every check in both modes and the own checks on that layout. Taking the clock tree's
+non-default rules off before global routing cut the router's first iteration from 2 h 44 min to 42 min (run
+`route-probe` found the cause on windows of the design, which then converged to 0 violations by their fifth
+iteration). The layout is therefore not clean, and no ECO ran on it.
 
-* `sram-measured` (commit d952f18): the SRAM clock pins now join the tree net whose measured arrival comes nearest
-  20 ps ahead of the branch mean, and nine of ten land within 16 ps; repair stalled on the TLB compare (see above).
-* `fifo-head` and `gate-split` (RTL of commit 6d613d1): the TLB compare is off the failing list; repair stalls near
-  -40 ps on port 0's tag write row (`w_row`), which takes the tag SRAM's read data through the hit compare.
-  Splitting wide clock gates (commit 7901101) gave no gain in worst slack and was taken out again.
-* `density-045` (placement density 0.45 on the command line): repair after the tree ended at -49.6 ps setup and
-  +1.9 ps hold. The tag write row's launching register is clocked 141 ps after its capturing one, so the skew
-  between leaf clock gates, not the logic alone, sets the worst paths. A detailed-routing probe on this placement
-  ended its first iteration with 33,386 violations after 2 h 44 min, so cell density does not explain the slow
-  detailed routing.
+Closed: the specification and models, the RTL and its bench, coverage and mutants in CI, the constraints for `func`
+and `shift`, the flow from synthesis to GDS with a stage target each, and on the layout of run `first-gds` these
+`signoff` checks: lock, design, bench, coverage, mutants, gate-level simulation, equivalence, structure, crossings,
+size, placement, macros, grid, antenna, power, IR drop, parasitics and corners. The own checks for SLVT share, clock
+gating, macro enables, four-state outputs and scan flush pass on that layout.
 
-Closed: the specification and models, the RTL and its bench (12 runs), coverage and mutants in CI, the constraints
-for `func` and `shift`, the flow from synthesis through the clock tree and global routing with setup and hold
-repaired, and on the global-route netlist of run `hold-repair` the structure, crossing, equivalence and gate-level
-simulation checks of `signoff`; the `rtl` check passes on that run's synthesized netlist. The own checks for SLVT
-share, clock gating, macro enables, four-state outputs and scan flush pass on that run's databases (see the table).
+Open, each listed in `signoff/pending` with its figure:
 
-Open, each listed in `signoff/pending`:
+* routing, DRC and LVS: the router stopped after one iteration, so markers, 9 failing deck rules and 1,503 shorts
+  remain; a clean routing run is next;
+* timing: setup -76.9 ps in `func` at the slow corner (581 endpoints), since no setup repair ran after global routing
+  and the ECO stage did not run; hold -4.9 ps at the fast corner (21 endpoints); slew over the limit on 13 pins;
+* standard-cell power in idle (25.3% of full load, limit 15%) and partial load (63.7%, limit 60%): the clock tree
+  above 749 closed leaf gates and 565 free-running registers run in idle, which an RTL change to the clock gating
+  would address (run `cts-leaf`);
+* the `rtl` comparison, the clock checks and the sign-off record of a clean run.
 
-* detailed routing, GDS and every check that needs them (layout, decks, timing sign-off with extracted parasitics,
-  power, IR);
-* setup: -0.7 ps at global route on one endpoint in run `hold-repair`; with the RTL of commit 6d613d1, repair after
-  the tree stalls near -40 ps on port 0's tag write row;
-* standard-cell power in idle (22.5% of full load, limit 15%) and partial load (62.2%, limit 60%), measured with
-  placement parasitics on the global-route database;
-* the `rtl` comparison on a final netlist (it passes on the synthesized netlist of run `hold-repair`).
-
-The figures below come from run `hold-repair` (RTL of commit b58cca4, flow of commit d455192, recorded in
-`runs/2026-12-21-hold-repair.rst`) unless the source names another run.
+The figures below come from run `first-gds` (RTL of commit 6d613d1, flow of commit b9855c8) unless the source names
+another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_sys period, setup at the slow corner | 1.000 ns, slack >= 0 | -0.7 ps WNS and TNS at global route (open) | run `hold-repair`, global-route parasitics |
-| hold at the fast corner | slack >= 0 | +5.0 ps WNS at global route, after repair | run `hold-repair`, global-route parasitics |
+| clk_sys period, setup at the slow corner | 1.000 ns, slack >= 0 | -76.9 ps WNS, -25.4 ns TNS (open; no setup repair after global routing) | `signoff` timing, extracted layout of run `first-gds` |
+| hold at the fast corner | slack >= 0 | -4.9 ps WNS on 21 endpoints (open) | `signoff` timing, same layout |
 | hit throughput per port | 1000 beats per 1000 fabric cycles | 1000 | bench `test=workload`, RTL |
 | snoop answer, mesh pin to mesh pin | at most 8 clk_sys cycles | 7 | bench `test=snoop`, RTL, fabric clocks 350 to 20 MHz |
-| SLVT cells | at most 25% | 5.7% | `scripts/slvt_share.py`, run `hold-repair`, global-route database |
-| static IR drop at the workload's power | at most 2.4% | 1.90% (estimate: 50 mW of cells assumed) | run `first-placement`, grid at the first floorplan |
-| idle standard-cell power | at most 15% of full load | 22.5% (open; placement parasitics, clock tree built) | `scripts/power_ratio.py` on the global-route database of run `hold-repair` |
-| partial-load standard-cell power | at most 60% of full load | 62.2% (open; same conditions) | `scripts/power_ratio.py`, same database |
-| flops behind clock gates | at least 90% | 95.1% | `scripts/gated_share.py`, synthesized and global-route netlists of run `hold-repair` |
-| macro enables in idle | under 1% of cycles each | 0.20% tag, 0.00% data | `scripts/macro_enables.py`, RTL idle run of commit 5f50e02 |
-| control outputs known after each reset (four-state) | none unknown | 0 of 17 unknown (12 of 17 before commit b58cca4) | `scripts/four_state.py`, synthesized netlist of run `hold-repair` |
-| scan flush through every chain | no mismatch | 16 chains, 23,532 flops, no mismatch | `scripts/scan_flush.py`, global-route netlist of run `hold-repair` |
+| SLVT cells | at most 25% | 5.1% | `scripts/slvt_share.py`, final netlist of run `first-gds` |
+| static IR drop | at most 2.4% | `signoff` ir passes; the flow's own grid analysis read 1.82% | run `first-gds` |
+| idle standard-cell power | at most 15% of full load | 25.3% (open) | `scripts/power_ratio.py`, extracted layout of run `first-gds` |
+| partial-load standard-cell power | at most 60% of full load | 63.7% (open) | `scripts/power_ratio.py`, same layout |
+| flops behind clock gates | at least 90% | 95.2% | `scripts/gated_share.py`, synthesized and final netlists of run `first-gds` |
+| macro enables in idle | under 1% of cycles each | 0.20% tag, 0.00% data | `scripts/macro_enables.py`, RTL idle run, commit 6d613d1 |
+| control outputs known after each reset (four-state) | none unknown | 0 of 17 unknown (12 of 17 before commit b58cca4) | `scripts/four_state.py`, synthesized netlist of run `first-gds` |
+| scan flush through every chain | no mismatch | 16 chains, 23,904 flops, no mismatch | `scripts/scan_flush.py`, final netlist of run `first-gds` |
 | macro area | at least 14,348 um2 | 14,348 um2 (ten macros) | run `tlb8-placement` |
-| cells | about 50,000 planned, 100,000 ceiling | 90,565 at synthesis, 96,416 placed with taps, tree and repair | run `hold-repair` |
+| cells | about 50,000 planned, 100,000 ceiling | 98,068 without fill and taps, 16,346 um2 | final report of run `first-gds` |
 | line and branch coverage | at least 90% | 98.9% lines, 98.3% branches | `signoff --only coverage`, commit 6d613d1 |
 | mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 20 of 20 | `signoff --only mutants`, commit 6d613d1 |
 
