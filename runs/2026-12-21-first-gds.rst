@@ -112,8 +112,38 @@ pending list still held a row from before this run, and the rows have been taken
 structure, grid, equivalence (with scan_en = 0), crossings, parasitics, corners, macros, power, IR drop and
 gate-level simulation pass on this layout, beside lock, design, bench, coverage and mutants.
 
-The RTL comparison, routing, clocks, the constraint checks and the record were still running when this record was
-committed; their lines follow in a later commit.
+The rest of the run (84 minutes in all; the exception audit at the slow corner took most of the last half hour)::
+
+   OPEN  routing      4 of 35 items passed, 2984 s
+           fail rules/Lef58EolKeepOut/M2: 8919 in .../routing/violations.txt: ... and 19 more in report.json
+   PASS  exceptions   3 of 3 items passed, 4859 s
+   PASS  constrained  19 of 19 items passed, 4862 s
+           note: timed by set_max_delay alone, with no port budget: rst_fab_n, rst_reg_n, rst_sys_n
+   OPEN  clocks       21 of 22 items passed, 4863 s
+           fail port_skew/func/SS/clk_sys: 0.062699 ns (at most 0.05), u_port1.u_fifos.u_rsp_fifo.entry[2][136]$_DFF_P_/CLK
+                at 0.6158, mean 0.6785; 2 of 606 port registers over
+   PASS  sdc          22 of 22 items passed, 4866 s
+   FAIL  rtl          7 of 8 items passed, 4921 s
+           fail pending/*: nothing fails under the pending row sabie_fca:rtl: remove the row
+           note: not a full proof: 24 of 74566 compare points rest on 20000 random cycles (u_port1.u_pipe.u_tag.u_macro/wd_in[57], ...)
+   PASS  goals        3 of 3 items passed, 0 s
+   OPEN  record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for sabie_fca: run once with --record, and commit it
+   figures: bench_window_start_ns=333 bench_window_end_ns=18928 bench_hit_beats_per_kcycle=1000 bench_snoop_cycles=7
+     synth_cells=91520 die_area_um2=51610 core_area_um2=50625 cell_area_um2=16346 wire_length_um=7.9906e+05
+     power_mw=102.76 period_ns=1 setup_slack_ns=-0.076923 hold_slack_ns=-0.004882 timed_endpoints=1.2642e+05
+     exceptions=10 excepted_endpoints=4020 max_delays_ns=63.896
+   SIGNOFF FAIL sabie_fca (not signed off): 9 passed; failed: gatesim, size, equiv, rtl, structure, crossings,
+     placement, macros, grid, antenna, power, ir, corners, parasitics; open: routing, drc, lvs, slack, clocks,
+     electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+The RTL comparison also passes on its own items (24 of 74,566 points rest on random cycles, not on a proof), so its
+pending row went too. The run was made without ``--record``: its layout is not routed clean, and the sign-off record
+gets its first row from a clean run.
+
+Two electrical misses come from scan stitching after the port buffers: ``scan_in[15]`` drives the first stage of
+``u_resets.u_reg`` directly (the other scan inputs got buffers from wire repair by chance), and each ``scan_out``
+port is driven by a BUFx2 (``scan_out_buffer_N``) whose slew at the slow corner is 0.354 ns.
 
 Own checks
 ----------

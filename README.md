@@ -34,7 +34,8 @@ iteration). The layout is therefore not clean, and no ECO ran on it.
 Closed: the specification and models, the RTL and its bench, coverage and mutants in CI, the constraints for `func`
 and `shift`, the flow from synthesis to GDS with a stage target each, and on the layout of run `first-gds` these
 `signoff` checks: lock, design, bench, coverage, mutants, gate-level simulation, equivalence, structure, crossings,
-size, placement, macros, grid, antenna, power, IR drop, parasitics and corners. The own checks for SLVT share, clock
+size, placement, macros, grid, antenna, power, IR drop, parasitics, corners, the RTL comparison (24 of 74,566
+points rest on random cycles), sdc, constrained and exceptions. The own checks for SLVT share, clock
 gating, macro enables, four-state outputs and scan flush pass on that layout.
 
 Open, each listed in `signoff/pending` with its figure:
@@ -42,11 +43,14 @@ Open, each listed in `signoff/pending` with its figure:
 * routing, DRC and LVS: the router stopped after one iteration, so markers, 9 failing deck rules and 1,503 shorts
   remain; a clean routing run is next;
 * timing: setup -76.9 ps in `func` at the slow corner (581 endpoints), since no setup repair ran after global routing
-  and the ECO stage did not run; hold -4.9 ps at the fast corner (21 endpoints); slew over the limit on 13 pins;
+  and the ECO stage did not run; hold -4.9 ps at the fast corner (21 endpoints);
 * standard-cell power in idle (25.3% of full load, limit 15%) and partial load (63.7%, limit 60%): the clock tree
   above 749 closed leaf gates and 565 free-running registers run in idle, which an RTL change to the clock gating
   would address (run `cts-leaf`);
-* the `rtl` comparison, the clock checks and the sign-off record of a clean run.
+* clocks: port skew 62.7 ps on 2 of 606 port registers (limit 50 ps) at the slow corner;
+* electrical: a scan input without a port buffer and BUFx2 drivers on the scan outputs (slew 0.354 ns, limit
+  0.32 ns), both left by scan stitching after the port buffers;
+* the sign-off record (`runs/signoff.csv`), which waits for a run on a clean route.
 
 The figures below come from run `first-gds` (RTL of commit 6d613d1, flow of commit b9855c8) unless the source names
 another run.
