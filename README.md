@@ -48,8 +48,9 @@ Open, each listed in `signoff/pending` with its figure:
   above 749 closed leaf gates and 565 free-running registers run in idle, which an RTL change to the clock gating
   would address (run `cts-leaf`);
 * clocks: port skew 62.7 ps on 2 of 606 port registers (limit 50 ps) at the slow corner;
-* electrical: a scan input without a port buffer and BUFx2 drivers on the scan outputs (slew 0.354 ns, limit
-  0.32 ns), both left by scan stitching after the port buffers;
+* electrical: slew over the 0.32 ns limit on 13 pins at the slow corner (worst the BUFx2 drivers of the scan
+  outputs, 0.354 ns) and 10 at the fast one, and a scan input without a port buffer; the scan ports' misses come
+  from scan stitching after the port buffers;
 * the sign-off record (`runs/signoff.csv`), which waits for a run on a clean route.
 
 The figures below come from run `first-gds` (RTL of commit 6d613d1, flow of commit b9855c8) unless the source names
