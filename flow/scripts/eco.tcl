@@ -21,13 +21,102 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair, remembering each instance's place and master
+# The flow's SDC sets no slew limit, so the libraries' own one applied until
+# here. Sign-off holds every pin to 320 ps; repair to 300.
+set_max_transition 300 [current_design]
+report_check_types -max_slew -violators
+
+# Remember each instance's place and master
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
+
+# Input ports that meet logic directly
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_nets [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [lsearch -exact $clock_nets [$bterm getName]] >= 0} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  puts "eco: buffer on input [$bterm getName] ([llength $loads] loads)"
+  set suffix [string map {[ _ ] {}} [$bterm getName]]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+    -location [list $x $y] -buffer_name eco_port_buffer_$suffix -net_name eco_port_net_$suffix
+}
+
+# Registers on port paths must lie within 5% of the period (50 ps at 1 GHz)
+# of their clock's mean arrival at every corner. At the slow corner, give
+# each one that is more than 40 ps early a clock buffer of its own, which
+# delays it by 15 to 25 ps. The scan inputs count in shift mode only, where
+# the window is 500 ps. With scan_en free here, the set is wider than
+# sign-off's, which holds it at 0 in func mode.
+set function_inputs {}
+foreach port [all_inputs] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend function_inputs $port
+  }
+}
+set port_registers [concat \
+  [get_fanout -from $function_inputs -endpoints_only -only_cells -flat] \
+  [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]]
+set port_clock_pins [dict create]
+foreach register $port_registers {
+  set pin [get_pins -quiet [get_full_name $register]/CLK]
+  if {[llength $pin]} {
+    dict set port_clock_pins [get_full_name $pin] 1
+  }
+}
+set skew_buffers 0
+foreach clock [all_clocks] {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means slow]} {
+    continue
+  }
+  set mean [dict get $means slow]
+  set period [expr {[sta::time_ui_sta [get_property $clock period]]}]
+  dict for {pin corners} $pins {
+    set pin_name [get_full_name $pin]
+    if {![dict exists $port_clock_pins $pin_name] || ![dict exists $corners slow]} {
+      continue
+    }
+    set offset [expr {[dict get $corners slow] - $mean}]
+    if {$offset > -0.04 * $period} {
+      continue
+    }
+    puts [format "eco: port register %s at %+.1f ps from the mean of %s" $pin_name [expr {$offset * 1e12}] $name]
+    set clock_pin [get_pins $pin_name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $clock_pin]]
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    incr skew_buffers
+    insert_buffer -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin -buffer_cell BUFx2_ASAP7_75t_L \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_skew_buffer_$skew_buffers -net_name eco_skew_net_$skew_buffers
+  }
+}
+
+# Slew and capacitance, then setup and hold
+repair_design -slew_margin 0 -cap_margin 0 -verbose
+report_check_types -max_slew -violators
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(FCA_HOLD_MARGIN) \
   -max_buffer_percent $::env(FCA_HOLD_BUFFER_PERCENT) -verbose

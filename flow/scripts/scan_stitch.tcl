@@ -177,8 +177,36 @@ proc port_inner_net {block port} {
   }
 }
 
+# A point inside the core beside a port, for a buffer that the detailed
+# placer then legalizes
+proc beside_port {block port} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1000)}]
+  return [list $x $y]
+}
+
+# A BUFx4 placed beside a port, connected by the caller
+proc port_buffer {block master name port} {
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  lassign [beside_port $block $port] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 set band [expr {10 * $dbu}]
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+# Buffers at the scan ports. The port buffering ahead of placement skips the
+# scan inputs, which have no load until now. A BUFx2 at the last flop drove
+# the whole wire to scan_out and reached 0.354 ns of slew at the slow corner
+# (run first-gds); a BUFx4 at the port leaves that wire to the repair after
+# placement.
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
 set report {}
 foreach clock [lsort -unique $chain_clocks] {
   set chains {}
@@ -232,6 +260,13 @@ foreach clock [lsort -unique $chain_clocks] {
 
     # scan_in to the first flop, then QN to SI down the chain
     set previous [port_inner_net $block "scan_in\[$chain\]"]
+    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    if {$previous eq $port_net} {
+      set previous [odb::dbNet_create $block "scan_in_net_$chain"]
+      set buffer [port_buffer $block $buffer_master "scan_in_buffer_$chain" "scan_in\[$chain\]"]
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $previous
+    }
     foreach inst $members {
       set si [$inst findITerm SI]
       $si connect $previous
@@ -265,14 +300,9 @@ foreach clock [lsort -unique $chain_clocks] {
       }
       odb::dbInst_destroy $driver
     }
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    set buffer [port_buffer $block $buffer_master "scan_out_buffer_$chain" "scan_out\[$chain\]"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
-    [$buffer findITerm VDD] connect [$block findNet VDD]
-    [$buffer findITerm VSS] connect [$block findNet VSS]
-    lassign [[lindex $members end] getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
     lappend report [format "chain %2d  %-8s %5d flops  %s ... %s" $chain $clock [llength $members] \
       [[lindex $members 0] getName] [[lindex $members end] getName]]
   }

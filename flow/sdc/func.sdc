@@ -44,6 +44,13 @@ set_timing_derate -late 1.10 -cell_check $macro_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Slew: the Liberty limit of 320 ps holds at sign-off. The flow alone repairs
+# to 300 ps, so that extraction's longer wires still meet 320 (run first-gds
+# read up to 354 ps at the slow corner on pins that the flow had passed).
+if {$sdc_mode eq "flow"} {
+  set_max_transition 300 [current_design]
+}
+
 # scan_en is held low in functional mode. The shift mode and the flow time it
 # as an input instead.
 if {$sdc_mode eq "func"} {
