@@ -17,11 +17,19 @@ function:
 
 handoff: flow-handoff
 
-# The whole sign-off from the RTL: layout to GDS, hand-off views, the
-# project's own checks, then every signoff check in both modes
+# The whole sign-off from the RTL: layout to GDS and hand-off views, then the
+# project's own checks beside every signoff check in both modes.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: flow-handoff
+	$(MAKE) -k -j2 --output-sync=target signoff-checks signoff-run
+
+.PHONY: signoff-checks signoff-run
+signoff-checks:
 	$(MAKE) checks
-	signoff run $(CONFIG)
+
+signoff-run:
+	signoff run $(CONFIG) $(SIGNOFF_ARGS)
 
 # CI: the function checks beside the flow through global placement, its checks and the early sign-off
 ci:

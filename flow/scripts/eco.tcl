@@ -21,9 +21,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# The flow's SDC sets no slew limit, so the libraries' own one applied until
-# here. Sign-off holds every pin to 320 ps; repair to 300.
-set_max_transition 300 [current_design]
 report_check_types -max_slew -violators
 
 # Remember each instance's place and master
@@ -67,11 +64,12 @@ foreach bterm [$block getBTerms] {
 # of their clock's mean arrival at every corner. At the slow corner, give
 # each one that is more than 40 ps early a clock buffer of its own, which
 # delays it by 15 to 25 ps. The scan inputs count in shift mode only, where
-# the window is 500 ps. With scan_en free here, the set is wider than
-# sign-off's, which holds it at 0 in func mode.
+# the window is 500 ps, and the resets have no port budget. With scan_en free
+# here, the set is wider than sign-off's, which holds it at 0 in func mode.
 set function_inputs {}
 foreach port [all_inputs] {
-  if {![string match scan_* [get_full_name $port]]} {
+  set name [get_full_name $port]
+  if {![string match scan_* $name] && ![string match rst_* $name] && [lsearch -exact $clock_nets $name] < 0} {
     lappend function_inputs $port
   }
 }
@@ -85,6 +83,7 @@ foreach register $port_registers {
     dict set port_clock_pins [get_full_name $pin] 1
   }
 }
+puts "eco: [dict size $port_clock_pins] port registers"
 set skew_buffers 0
 foreach clock [all_clocks] {
   lassign [::clock_arrival::measure $clock] name pins means
