@@ -102,8 +102,11 @@ analysis uses.
      - INV, FWD_GETS and FWD_GETM to lines in I, S, E and M, in the writeback buffer after PUTM, PUTE and PUTS, and
        to an MSHR with GETS or an upgrade GETM outstanding, each after 120 idle cycles, at fabric clocks of 2.857,
        5, 10, 20 and 50 ns. Four tx credits return while the port sleeps and the next answer needs all four. Every
-       answer within 8 cycles.
-     - DR-2, the snoop bound
+       answer within 8 cycles. Before that, with ``clk_fab`` at 10 ns, each port takes one miss while VC1 credit
+       pulses hold it awake and one after a quiet spell. The second GETS must leave later, since a quiet port's
+       root clock gate is shut and its enable flop opens it a cycle after the request shows (*Sabie-FCA design*,
+       Clock gating and power).
+     - DR-2, the snoop bound, clock gating
    * - ``+test=idle``
      - 20,000 cycles with the fabric clock running, no requests and one INV per port every 1,000 cycles.
      - DR-2, DR-14 (activity)
@@ -243,8 +246,12 @@ Limits of the bench
   bench accepts it in or out of data returned before its ack.
 - Stores of one port behind a request stopped by a page fault must not go to the faulting request's line, since the
   bench places the retried store in program order when it is answered.
-- Clock gating, macro enables and the tag macro's one access per cycle are not visible at the pins. The races run
-  makes the collisions, and the pipeline model and the wrapper assertion check them.
+- Macro enables and the tag macro's one access per cycle are not visible at the pins. The races run makes the
+  collisions, and the pipeline model and the wrapper assertion check them.
+- Clock gating shows at the pins only as the cycle that a quiet port takes to wake for a request. The snoop run
+  checks that this cycle is there on both ports, so a port gate that never closes is seen, but not one that
+  closes late or opens now and then for nothing, nor the register block's gate. A design that woke without the
+  cycle would fail this check with its gating intact.
 - Both ports have homes of their own, so a line shared by the two ports is not exercised.
 - Verilator 5.046 (its V3Life pass) can lose the stores that a loop with a task call and a break makes to a
   variable, so the value read after the loop is the one from before it. The vector runner therefore ends its
@@ -263,7 +270,8 @@ Limits of the bench
 - A ``rst_sys_n`` pulse that no ``clk_fab`` edge sees reaches the fabric side through the tile's synchronizers at a
   time the bench does not know. The fabric-side pin checks (``fabN_req_ready`` after a reset, outputs at 0, held
   outputs) pause for 8 ``clk_fab`` cycles after such a pulse, and the tests apply short pulses only with both
-  ports and the register channels idle.
+  ports and the register channels idle. Up messages and replies that arrive a few ``clk_fab`` cycles after the
+  second pulse of a close pair are therefore not run, and the FIFOs can return stale words then (see `Mutants`_).
 
 
 Mutants
@@ -307,8 +315,11 @@ mutant's runs with the new bench. The changes are named as the mutant report giv
    * - ``fca_reg_shadow``: TO_CPU FIFO 1 never uses its upper four slots (``write_pointer[5]`` tied to 0)
      - TO_CPU FIFOs past their wrap: wrong words
      - regs
+   * - ``fca_port``: the root clock gate of port 1 always on (``pin_activity || fifos_nonempty`` tied to 1)
+     - a miss after a quiet spell leaves as early as one to the port held awake by VC1 credit pulses
+     - snoop
 
-These changes still survive, and we see no check at the pins that could catch them. A fifth, in the reset handshake
+These changes still survive, and we see no check at the pins that could catch them. A fourth, in the reset handshake
 of ``fca_dc_fifo`` (``!read_ack`` tied to 1 where a reset request is raised again), is no longer drawn since that
 line changed for the system reset: control mutant 108 is now in ``fca_reg_control`` and is caught by the regs run.
 
@@ -318,17 +329,14 @@ line changed for the system reset: control mutant 108 is now in ``fca_reg_contro
 
    * - Change
      - Why the pins do not show it
-   * - ``fca_port``: the root clock gate of port 1 always on (``pin_activity || fifos_nonempty`` tied to 1)
-     - The port then runs ungated, which is the behaviour that clock gating must keep. Only clock activity
-       changes, and the bench has no view of it. A copy of the RTL with both ports' gates always on passes all
-       twelve runs.
    * - ``fca_cache_pipe``: an error request waits for a full tag write buffer like a real one (``fq_error[fq_next]``
        tied to 0 in ``a_fabric``, port 1)
      - The error request is only delayed by the cycles in which the buffer blocks stage A, and it keeps its place
        behind older requests. The specification fixes no response time to the cycle. The tlb run sends error
        requests on the disabled port 1 during bursts of invalidations, which drives this path. With the change its
        pins differ in timing only (later error responses, and more invalidations sent singly rather than through
-       the overflow path), and the run passes.
+       the overflow path), and the run passes. A changed copy run beside the tile on the same inputs differs from
+       it in the tlb run alone, first by an invalidation that comes before an error response instead of after it.
    * - ``fca_reset_bridge``: bit 1 of the echo count held at 1 outside reset, so that the ``clk_sys`` reset into
        ``clk_fab`` is released after two echo cycles instead of four
      - The ``clk_fab`` side only leaves reset about one ``clk_fab`` cycle earlier. A second reset pulse that starts
@@ -337,10 +345,19 @@ line changed for the system reset: control mutant 108 is now in ``fca_reg_contro
        bridge alone (100,000 random pairs of ``rst_sys_n`` pulses, ``clk_fab`` periods of 2.857 to 63 ns, not kept
        in the repository) found no pair that the original or the changed bridge missed, while a bridge that ignores
        the echo missed 2,092 of 4,000. Two echo cycles would be enough for the two-flop synchronizer, and the
-       specification gives no reset latency.
+       specification gives no reset latency. A changed copy run beside the tile on the same inputs matches it at
+       every pin in all twelve runs.
    * - ``fca_dc_fifo``: the reply FIFO takes a push while its own reset request is waiting for the acknowledge
        (``!write_request`` tied to 1 in ``write_active``)
-     - The entry is cleared with the write pointer when the acknowledge comes, and the read side has stopped
-       reading by then, because it sees the request before the pointer. The reply is lost, which the
-       specification also does for a reply that arrives during a fabric reset.
+     - In a handshake that runs as intended, the word is cleared with the write pointer when the acknowledge comes,
+       and the read side never reads it, because it sees the request before the pointer. It can only come out
+       through a stale read, in which the read side takes a slot the write side has not refilled. The unchanged
+       FIFO makes such reads too. When ``rst_sys_n`` reaches ``clk_fab`` for a single cycle while the acknowledge
+       of the previous handshake is still high, that old acknowledge ends the new request at once. The real one
+       comes a cycle later and clears the write pointer again, after the read side has restarted and taken a
+       word. The read side then takes three more words from its two slots, the word it has just taken among
+       them. The changed FIFO differs only in what those slots hold, so a run that passes on the unchanged RTL
+       cannot tell the two apart. Random simulations of the
+       FIFO with the tile's reset synchronizers and bridge, and of the tile driven only at its pins, both not
+       kept in the repository, show these stale reads after close ``rst_sys_n`` pulses with up messages arriving.
 

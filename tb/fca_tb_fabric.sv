@@ -81,6 +81,7 @@ module fca_tb_fabric #(
                                        request.serial, request.op, request.va, request.mask, request.prior));
     seen_va[longint'(request.va[34:2])] = 1;
     fab_accepted[PORT]++;
+    fab_accepted_ps[PORT] = request.accepted;
     waiting.push_back(request);
     fab_outstanding[PORT] = waiting.size();
   endfunction

@@ -522,6 +522,7 @@ module fca_tb_mesh #(
       if (forbid_request.exists(line_key(PORT, message.line)))
         fail($sformatf("%s: request %0d for line %s which must hit", where(), message.op, hex_line(message.line)));
       tile_requests[PORT]++;
+      tile_request_ps[PORT] = now_ps();
     end else begin
       if (message.id != 4)
         fail($sformatf("%s: PUT with id %0d", where(), message.id));
@@ -674,6 +675,8 @@ module fca_tb_mesh #(
       // tx credits back to the tile; VC1 carries none and its pulses must be ignored
       next_tx_credit = 0;
       if (idle_garbage && $urandom_range(9, 0) == 0)
+        next_tx_credit[1] = 1;
+      if (hold_awake[PORT])
         next_tx_credit[1] = 1;
       if (!hold_tx_credit[PORT]) begin
         if (owed0 > 0 && $urandom_range(99, 0) < credit_percent[PORT]) begin

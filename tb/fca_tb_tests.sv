@@ -589,6 +589,46 @@ package fca_tb_tests_pkg;
       sys_wait(120);
     endtask
 
+    // A quiet port sleeps behind its root clock gate, whose enable flop opens one cycle after a request shows in
+    // the request FIFO. We time a miss after a quiet spell against one to a port held awake by VC1 credit pulses,
+    // which reach only that flop, and the first must be later.
+    task wake_miss(int port, bit [33:0] line, bit awake, output longint delay);
+      int sent = tile_requests[port];
+      hold_awake[port] = awake;
+      fab_wait(20);
+      sleep_port();
+      load(port, va_of(line, 0));
+      wait_idle(port);
+      delay = tile_request_ps[port] - fab_accepted_ps[port];
+      hold_awake[port] = 0;
+      if (tile_requests[port] != sent + 1)
+        fail($sformatf("port %0d: a miss to %s sent %0d requests", port, hex_line(line), tile_requests[port] - sent));
+      other(port, OTHER_GETM, line);
+      wait_quiet(port);
+    endtask
+
+    task wake_check();
+      bit garbage = idle_garbage;
+      longint awake;
+      longint asleep;
+      idle_garbage = 0;
+      // a whole number of clk_sys periods, so that both misses cross the request FIFO alike
+      fab_period = 10.0;
+      fab_wait(4);
+      for (int port = 0; port < 2; port++) begin
+        phase($sformatf("port %0d misses held awake and after a quiet spell", port));
+        wake_miss(port, line_of(32'h2F0, 40 + port), 1, awake);
+        wake_miss(port, line_of(32'h2F1, 40 + port), 0, asleep);
+        $display("port %0d: GETS %0d ps after the request was taken awake, %0d ps asleep", port, awake, asleep);
+        if (asleep <= awake)
+          fail($sformatf("port %0d: a miss after a quiet spell is as fast as one to the port held awake, %0d ps",
+                         port, asleep));
+        else
+          pass_check();
+      end
+      idle_garbage = garbage;
+    endtask
+
     task wait_state(int port, bit [33:0] line, byte state, string what);
       longint start = now_ps();
       while (tile_state(port, line) != state) begin
@@ -795,6 +835,7 @@ package fca_tb_tests_pkg;
     task test_snoop();
       real clocks [5] = '{2.857, 5.0, 10.0, 20.0, 50.0};
       setup_tile(32'h0F);
+      wake_check();
       for (int round = 0; round < 5; round++) begin
         fab_period = clocks[round];
         fab_wait(4);
