@@ -122,13 +122,45 @@ repair_timing -hold -hold_margin $::env(FCA_HOLD_MARGIN) \
 detailed_placement
 check_placement -verbose
 
-# Nets on a new, moved or resized instance lose their wires
-set touched [dict create]
+# Nets on a new, moved or resized instance lose their wires, and so do the
+# nets of the cells that abut one. The router stopped with DRT-1231 (a pin
+# without an access point) on an untouched neighbour's pin in this stage's
+# first run.
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend changed $inst
   }
+}
+set bucket_width [expr {2 * $dbu}]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set column [expr {[$box xMin] / $bucket_width}]} {$column <= [$box xMax] / $bucket_width} {incr column} {
+    dict lappend buckets "$column [$box yMin]" $inst
+  }
+}
+set halo [expr {$dbu / 4}]
+set reroute [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  dict set reroute [$inst getName] $inst
+  for {set column [expr {([$box xMin] - $halo) / $bucket_width}]} {$column <= ([$box xMax] + $halo) / $bucket_width} \
+      {incr column} {
+    if {![dict exists $buckets "$column [$box yMin]"]} {
+      continue
+    }
+    foreach other [dict get $buckets "$column [$box yMin]"] {
+      set other_box [$other getBBox]
+      if {[$other_box xMin] <= [$box xMax] + $halo && [$other_box xMax] >= [$box xMin] - $halo} {
+        dict set reroute [$other getName] $other
+      }
+    }
+  }
+}
+set touched [dict create]
+dict for {name inst} $reroute {
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -136,9 +168,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: [llength $changed] changed cells, [dict size $reroute] with their neighbours, [dict size $touched] nets to route again"
 
-if {[dict size $touched]} {
+# Routing. On DRT-1231 the named pin's net loses its wires too, and the
+# router runs again.
+set route_log $::env(REPORTS_DIR)/eco_route.log
+for {set attempt 1} {[dict size $touched]} {incr attempt} {
   global_route -start_incremental
   dict for {name net} $touched {
     set wire [$net getWire]
@@ -147,7 +182,22 @@ if {[dict size $touched]} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  if {![catch {tee -file $route_log {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1}} \
+      message]} {
+    break
+  }
+  set log_file [open $route_log]
+  set text [read $log_file]
+  close $log_file
+  if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+    error "eco.tcl: detailed routing failed on attempt $attempt: $message"
+  }
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco.tcl: DRT-1231 names $pin_name, which is not a connected pin"
+  }
+  puts "eco: attempt $attempt stopped at $pin_name, routing its net again"
+  dict set touched [[$iterm getNet] getName] [$iterm getNet]
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
