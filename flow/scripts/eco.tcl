@@ -25,6 +25,7 @@ report_check_types -max_slew -violators
 
 # Remember each instance's place and master
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -51,7 +52,6 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set box [$bterm getBBox]
-  set dbu [$block getDbUnitsPerMicron]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   puts "eco: buffer on input [$bterm getName] ([llength $loads] loads)"
@@ -105,8 +105,7 @@ foreach clock [all_clocks] {
     set clock_pin [get_pins $pin_name]
     set inst [sta::sta_to_db_inst [get_cells -of_objects $clock_pin]]
     lassign [$inst getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
-    incr skew_buffers
+      incr skew_buffers
     insert_buffer -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin -buffer_cell BUFx2_ASAP7_75t_L \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_skew_buffer_$skew_buffers -net_name eco_skew_net_$skew_buffers
