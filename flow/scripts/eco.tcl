@@ -23,12 +23,21 @@ report_tns
 
 report_check_types -max_slew -violators
 
-# Remember each instance's place and master
+# Remember each instance's place, orientation, master and nets. Pin swaps
+# and cloning rewire cells that neither move nor change master.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+proc cell_state {inst} {
+  set nets {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] $nets]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 remove_fillers
 
@@ -121,14 +130,15 @@ repair_timing -hold -hold_margin $::env(FCA_HOLD_MARGIN) \
 detailed_placement
 check_placement -verbose
 
-# Nets on a new, moved or resized instance lose their wires, and so do the
-# nets of the cells that abut one. The router stopped with DRT-1231 (a pin
-# without an access point) on an untouched neighbour's pin in this stage's
-# first run.
+# Nets on a new, moved, flipped, resized or rewired instance lose their
+# wires, and so do the nets of the cells that abut one. The router stopped
+# with DRT-1231 (a pin without an access point) on an untouched neighbour's
+# pin in this stage's first run, and with DRT-0206 on 23 nets of cells whose
+# pins repair had swapped in its third.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
     lappend changed $inst
   }
 }
@@ -169,8 +179,8 @@ dict for {name inst} $reroute {
 }
 puts "eco: [llength $changed] changed cells, [dict size $reroute] with their neighbours, [dict size $touched] nets to route again"
 
-# Routing. On DRT-1231 the named pin's net loses its wires too, and the
-# router runs again.
+# Routing. On DRT-1231 the named pin's net, and on DRT-0206 each broken
+# net, loses its wires too, and the router runs again.
 set route_log $::env(REPORTS_DIR)/eco_route.log
 for {set attempt 1} {[dict size $touched]} {incr attempt} {
   global_route -start_incremental
@@ -188,15 +198,28 @@ for {set attempt 1} {[dict size $touched]} {incr attempt} {
   set log_file [open $route_log]
   set text [read $log_file]
   close $log_file
-  if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+  set nets {}
+  if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco.tcl: DRT-1231 names $pin_name, which is not a connected pin"
+    }
+    lappend nets [$iterm getNet]
+  }
+  foreach {line net_name} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "eco.tcl: DRT-0206 names $net_name, which is not a net"
+    }
+    lappend nets $net
+  }
+  if {$attempt >= 4 || ![llength $nets]} {
     error "eco.tcl: detailed routing failed on attempt $attempt: $message"
   }
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco.tcl: DRT-1231 names $pin_name, which is not a connected pin"
+  puts "eco: attempt $attempt stopped ($message), routing [llength $nets] more nets again"
+  foreach net $nets {
+    dict set touched [$net getName] $net
   }
-  puts "eco: attempt $attempt stopped at $pin_name, routing its net again"
-  dict set touched [[$iterm getNet] getName] [$iterm getNet]
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
