@@ -11,7 +11,7 @@ Embedded FPGAs", sections II-B to II-F.
 The tile is implemented flat in ASAP7 as one level, `sabie_fca`, with ten SRAM macros: per port four
 `fakeram_256x128` data macros (one per way) and one `fakeram7_64x256` tag macro.
 
-<img src="runs/2026-12-21-first-gds-route.png" width="480" alt="sabie_fca after one detailed-routing iteration, router markers in red">
+<img src="runs/2026-12-22-clean-route.png" width="480" alt="sabie_fca routed clean, run clean-route">
 
 ## Status
 
@@ -24,56 +24,54 @@ outline: die 258.660 x 199.530 um (51,610 um2), core 256.500 x 197.370 um at 54%
 | b58cca4 | the dual-clock FIFOs hold their reset requests high during `rst_sys_n` | four-state check: 12 of 17 control outputs unknown after reset |
 | 6d613d1 | the port request FIFOs have a registered head, so the TLB compare starts from flops | setup repair after the tree stalled at -70.4 ps on `u_port0.u_tlb.s1_allowed`, a 913 ps path (run `sram-measured`) |
 
-Run `first-gds` (RTL of commit 6d613d1, flow of commit b9855c8, recorded in `runs/2026-12-21-first-gds.rst`) took
-the design to a GDS with detailed routing stopped on purpose after its first iteration (30,427 router violations),
-and ran `signoff` on every check in both modes and the own checks on that layout. Taking the clock tree's
-non-default rules off before global routing cut the router's first iteration from 2 h 44 min to 42 min (run
-`route-probe` found the cause on windows of the design, which then converged to 0 violations by their fifth
-iteration). The layout is therefore not clean, and no ECO ran on it.
+Run `clean-route` (RTL of commit 6d613d1, flow of commit 726ffe5, recorded in `runs/2026-12-22-clean-route.rst`)
+took the design from an empty build folder to a GDS in 1 h 40 min on 8 threads, with detailed routing at 0
+violations, and ran `signoff` on every check in both modes and the own checks on that layout, from the checkout at
+commit 406b402. The sign-off record
+`runs/signoff.csv` comes from that run. The ECO stage did not complete on it (three runs stopped in routing or
+on a script error, each fixed since, commit 127cb5c), so sign-off read the routed database before the ECO.
 
 Closed: the specification and models, the RTL and its bench, coverage and mutants in CI, the constraints for `func`
-and `shift`, the flow from synthesis to GDS with a stage target each, and on the layout of run `first-gds` these
-`signoff` checks: lock, design, bench, coverage, mutants, gate-level simulation, equivalence, structure, crossings,
-size, placement, macros, grid, antenna, power, IR drop, parasitics, corners, the RTL comparison (24 of 74,566
-points rest on random cycles), sdc, constrained and exceptions. The own checks for SLVT share, clock
-gating, macro enables, four-state outputs and scan flush pass on that layout.
+and `shift`, the flow from synthesis to GDS with a stage target each, and on the layout of run `clean-route` every
+`signoff` check but two: lock, design, bench, coverage, mutants, gate-level simulation, equivalence (with
+`scan_en` = 0), structure, crossings, size, placement, macros, grid, routing, DRC (on 104 of 520 windows), LVS,
+power, IR drop, parasitics, corners, electrical, the RTL comparison (24 of 74,566 points rest on random cycles),
+sdc, constrained, exceptions, goals and record. The own checks for SLVT share, clock gating, macro enables,
+four-state outputs and scan flush pass on that layout.
 
 Open, each listed in `signoff/pending` with its figure:
 
-* routing, DRC and LVS: the router stopped after one iteration, so markers, 9 failing deck rules and 1,503 shorts
-  remain; a clean routing run is next;
-* timing: setup -76.9 ps in `func` at the slow corner (581 endpoints), since no setup repair ran after global routing
-  and the ECO stage did not run; hold -4.9 ps at the fast corner (21 endpoints);
-* standard-cell power in idle (25.3% of full load, limit 15%) and partial load (63.7%, limit 60%): the clock tree
+* timing: setup -87.2 ps in `func` at the slow corner (628 endpoints) and hold -21.9 ps (2 endpoints, from
+  `scan_in[5]`), because the ECO did not complete; its own repair on that database reached +0.04 ps setup and
+  +5.0 ps hold before routing;
+* clocks: clock slew 68.5 ps at the typical corner (limit 60 ps) on 18 clock pins, all on one long leaf of a
+  store-buffer clock gate in port 1;
+* standard-cell power in idle (25.4% of full load, limit 15%) and partial load (63.8%, limit 60%): the clock tree
   above 749 closed leaf gates and 565 free-running registers run in idle, which an RTL change to the clock gating
   would address (run `cts-leaf`);
-* clocks: port skew 62.7 ps on 2 of 606 port registers (limit 50 ps) at the slow corner;
-* electrical: slew over the 0.32 ns limit on 13 pins at the slow corner (worst the BUFx2 drivers of the scan
-  outputs, 0.354 ns) and 10 at the fast one, and a scan input without a port buffer; the scan ports' misses come
-  from scan stitching after the port buffers;
-* the sign-off record (`runs/signoff.csv`), which waits for a run on a clean route.
+* `make signoff` has not yet run to its end in one piece, since the ECO stage stopped.
 
-The figures below come from run `first-gds` (RTL of commit 6d613d1, flow of commit b9855c8) unless the source names
-another run.
+The figures below come from run `clean-route` (RTL of commit 6d613d1, flow of commit 726ffe5) unless the source
+names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_sys period, setup at the slow corner | 1.000 ns, slack >= 0 | -76.9 ps WNS, -25.4 ns TNS (open; no setup repair after global routing) | `signoff` timing, extracted layout of run `first-gds` |
-| hold at the fast corner | slack >= 0 | -4.9 ps WNS on 21 endpoints (open) | `signoff` timing, same layout |
+| clk_sys period, setup at the slow corner | 1.000 ns, slack >= 0 | -87.2 ps WNS, -26.1 ns TNS (open; no ECO) | `signoff` timing, extracted layout of run `clean-route` |
+| hold at every corner | slack >= 0 | -21.9 ps WNS at the slow corner, -14.6 ps at the fast one (open) | `signoff` timing, same layout |
 | hit throughput per port | 1000 beats per 1000 fabric cycles | 1000 | bench `test=workload`, RTL |
 | snoop answer, mesh pin to mesh pin | at most 8 clk_sys cycles | 7 | bench `test=snoop`, RTL, fabric clocks 350 to 20 MHz |
-| SLVT cells | at most 25% | 5.1% | `scripts/slvt_share.py`, final netlist of run `first-gds` |
-| static IR drop | at most 2.4% | `signoff` ir passes; the flow's own grid analysis read 1.82% | run `first-gds` |
-| idle standard-cell power | at most 15% of full load | 25.3% (open) | `scripts/power_ratio.py`, extracted layout of run `first-gds` |
-| partial-load standard-cell power | at most 60% of full load | 63.7% (open) | `scripts/power_ratio.py`, same layout |
-| flops behind clock gates | at least 90% | 95.2% | `scripts/gated_share.py`, synthesized and final netlists of run `first-gds` |
+| SLVT cells | at most 25% | 5.3% | `scripts/slvt_share.py`, final netlist of run `clean-route` |
+| static IR drop | at most 2.4% | `signoff` ir passes; the flow's own grid analysis read 10.8 mV worst drop | run `clean-route` |
+| idle standard-cell power | at most 15% of full load | 25.4% (open) | `scripts/power_ratio.py`, extracted layout of run `clean-route` |
+| partial-load standard-cell power | at most 60% of full load | 63.8% (open) | `scripts/power_ratio.py`, same layout |
+| flops behind clock gates | at least 90% | 95.2% | `scripts/gated_share.py`, synthesized and final netlists of run `clean-route` |
 | macro enables in idle | under 1% of cycles each | 0.20% tag, 0.00% data | `scripts/macro_enables.py`, RTL idle run, commit 6d613d1 |
-| control outputs known after each reset (four-state) | none unknown | 0 of 17 unknown (12 of 17 before commit b58cca4) | `scripts/four_state.py`, synthesized netlist of run `first-gds` |
-| scan flush through every chain | no mismatch | 16 chains, 23,904 flops, no mismatch | `scripts/scan_flush.py`, final netlist of run `first-gds` |
+| control outputs known after each reset (four-state) | none unknown | 0 of 17 unknown (12 of 17 before commit b58cca4) | `scripts/four_state.py`, synthesized netlist of run `clean-route` |
+| scan flush through every chain | no mismatch | 16 chains, no mismatch | `scripts/scan_flush.py`, final netlist of run `clean-route` |
 | macro area | at least 14,348 um2 | 14,348 um2 (ten macros) | run `tlb8-placement` |
-| cells | about 50,000 planned, 100,000 ceiling | 98,068 without fill and taps, 16,346 um2 | final report of run `first-gds` |
-| line and branch coverage | at least 90% | 98.9% lines, 98.3% branches | `signoff --only coverage`, commit 6d613d1 |
-| mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 20 of 20 | `signoff --only mutants`, commit 6d613d1 |
+| cells | about 50,000 planned, 100,000 ceiling | 99,053 standard cells, 16,441 um2 | `signoff` and `scripts/slvt_share.py`, run `clean-route` |
+| line and branch coverage | at least 90% | 98.9% lines, 98.3% branches | `signoff` coverage, run `clean-route` |
+| mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, 20 of 20 | `signoff` mutants, run `clean-route` |
 
 The cell count is far above the first estimate of 50,000, because the FIFOs and mesh buffers hold about 24,500
 flip-flops. `TLB_ENTRIES` is set to 8, the nearest accepted size (`doc/plan.rst` gives the numbers). From the freeze
@@ -107,7 +105,7 @@ for the protocol models. `build/` holds everything generated.
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-finish` | the flow up to each stage (`FLOW_THREADS`, default 8; detailed routing takes `FLOW_ROUTE_THREADS` and extra ORFS settings from `FLOW_ROUTE_ARGS`); a stage runs again only when the content of its inputs or its command changes |
 | `make flow-eco` | setup and hold repair on the routed database, written as the `eco` variant that sign-off reads |
 | `make handoff` | GDS, abstract LEF, netlist, SPEF, SDC and a Liberty model per corner in `build/handoff/` |
-| `make signoff` | everything from the RTL to the hand-off views, the own checks, then `signoff run` on every check in both modes |
+| `make signoff` | everything from the RTL to the hand-off views, then the own checks beside `signoff run` on every check in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make flow-ir` | static IR estimate of the grid at the floorplan |
 | `flow/scripts/route_probe.sh DB 'x0 y0 x1 y1' DIR` | detailed routing of one window of a database, to judge a routing change in minutes |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
