@@ -191,8 +191,9 @@ for {set attempt 1} {[dict size $touched]} {incr attempt} {
     }
   }
   global_route -end_incremental
-  if {![catch {tee -file $route_log {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1}} \
-      message]} {
+  # tee takes the command as a list and substitutes nothing in it
+  set route_command [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+  if {![catch {tee -file $route_log $route_command} message]} {
     break
   }
   set log_file [open $route_log]
