@@ -313,7 +313,10 @@ Clock gating and power
 Each port has a root clock gate in ``clk_sys`` that stops the port from stage A on, macros included. The register
 block has one too. The three gates sit where the ``clk_sys`` trunk branches near the die centre. The mesh pin
 registers stay on the free-running clock. The rx pin registers sit behind a leaf gate enabled straight from
-``meshN_rx_valid``, and the credit registers are not gated. Nothing is lost while a port sleeps.
+``meshN_rx_valid``, and the credit registers are not gated. Nothing is lost while a port sleeps. Everything else
+of the port sits behind its root gate, the mesh buffers and credit counters, the TLB table and the response FIFO's
+storage and slot accounting among them. A TLB write from the register block opens the gate in its own cycle,
+since it comes with no notice a cycle ahead.
 
 The root gate's enable is a flop on the free-running clock. It is set from the raw rx valid and tx credit pins, the
 request FIFO's occupancy as seen in ``clk_sys``, register accesses to the port and every unit's ``busy`` flag, and

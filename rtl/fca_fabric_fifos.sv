@@ -3,7 +3,8 @@
 // pins, and responses and invalidations cross back through one 16-entry FIFO that the fabric side drains every fabric
 // cycle. Response slots are reserved before a request leaves the request FIFO, and invalidations take the unreserved
 // slots or, when none is left, raise a sticky overflow that is later delivered as a flush flag or an "invalidate all"
-// entry.
+// entry. The slot accounting and the response FIFO's storage run on gated_clk and write only in cycles with clock_on.
+// The request FIFO's read side, the response FIFO's pointers and the epoch stay on the free-running clk.
 module fca_fabric_fifos (
   input  logic         clk,
   input  logic         gated_clk,
@@ -101,6 +102,7 @@ module fca_fabric_fifos (
     .OUTPUT_REGISTER (1)
   ) u_req_fifo (
     .write_clk          (clk_fab),
+    .storage_clk        (clk_fab),
     .write_reset        (fab_reset),
     .write_system_reset (sys_reset_fab),
     .write_push         (pin_valid),
@@ -172,16 +174,16 @@ module fca_fabric_fifos (
   assign slots_taken = 6'(rsp_write_used) + 6'(hold_valid) + 6'(reserved);
   assign rsv_grant = rsp_write_active & (reserved < 4'(RESERVE_LIMIT)) & (slots_taken < 6'(RSP_DEPTH));
 
-  assign take = rsv_take & rsv_grant & clock_on;
-  assign push = rsp_push & clock_on & rsp_write_active & (rsp_epoch == fab_epoch);
-  assign inval = inval_push & clock_on & rsp_write_active;
+  assign take = rsv_take & rsv_grant;
+  assign push = rsp_push & rsp_write_active & (rsp_epoch == fab_epoch);
+  assign inval = inval_push & rsp_write_active;
 
   // An invalidation counts the slot that a reservation could take in the same cycle as gone. The
   // reservation wins the last slot, and the take itself stays out of this path.
   assign room = (slots_taken + 6'(rsv_grant)) < 6'(RSP_DEPTH);
   assign room_after_push = (6'(rsp_write_used) + 6'(reserved) + 6'(rsv_grant)) < 6'(RSP_DEPTH);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset | ~rsp_write_active) begin
       reserved <= '0;
     end else if (take & ~push) begin
@@ -193,7 +195,7 @@ module fca_fabric_fifos (
 
   // A response and an invalidation in the same cycle go in that order, the invalidation through
   // the hold register. A response that meets a held invalidation drops it and carries the flush.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset | ~rsp_write_active) begin
       hold_valid <= 1'b0;
       overflow <= 1'b0;
@@ -209,13 +211,14 @@ module fca_fabric_fifos (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (inval & (push | hold_valid)) begin
       hold_addr <= inval_addr;
     end
   end
 
   // response FIFO, write port
+  // The pointers run on clk, so a write counts only in a cycle with clock_on, when the storage takes it too.
   logic                 rsp_write;
   logic                 invalidate_all;
   logic [2:0]           entry_type;
@@ -223,7 +226,7 @@ module fca_fabric_fifos (
   logic [RSP_WIDTH-1:0] entry;
 
   assign invalidate_all = ~push & ~hold_valid & overflow;
-  assign rsp_write = push | hold_valid | ((inval | overflow) & room);
+  assign rsp_write = clock_on & (push | hold_valid | ((inval | overflow) & room));
 
   always_comb begin
     if (push) begin
@@ -252,6 +255,7 @@ module fca_fabric_fifos (
     .DEPTH (RSP_DEPTH)
   ) u_rsp_fifo (
     .write_clk          (clk),
+    .storage_clk        (gated_clk),
     .write_reset        (reset),
     .write_system_reset (reset),
     .write_push         (rsp_write),
@@ -285,7 +289,9 @@ module fca_fabric_fifos (
     end
   end
 
-  // Every register here is on clk, so nothing waits for the root gate.
-  assign busy = 1'b0;
+  // work left for the root gate
+  // A held invalidation and an overflow wait for a write, and a reservation left over from a reset of the response
+  // FIFO waits to be cleared.
+  assign busy = hold_valid | overflow | (~rsp_write_active & (reserved != 4'd0));
 
 endmodule

@@ -1,7 +1,8 @@
 // Mesh link of one memory port: rx pin registers and buffers, tx queues with their credit counters, tx pin registers.
-// Everything that must keep working while the port sleeps runs on the free-running clk, and a pop or push from the
-// gated domain counts only in a cycle with clock_on. A flit that finds its rx buffer empty is offered straight from the
-// pin register, so the arbiter sees it in the cycle after capture. Only the tx queue storage sits on gated_clk.
+// The pin registers and the tx credit flops run on the free-running clk and everything else on gated_clk. A flit or
+// credit on the pins opens the root gate for the cycle after capture, which is when the buffers and counters take it,
+// and a pin register that samples gated state does so only in a cycle with clock_on. A flit that finds its rx buffer
+// empty is offered straight from the pin register, so the arbiter sees it in the cycle after capture.
 module fca_mesh_if (
   input  logic         clk,
   input  logic         gated_clk,
@@ -101,14 +102,14 @@ module fca_mesh_if (
   assign snoop_store = rx_snoop && !(snoop_take && !snoop_stored);
   assign snoop_unload = snoop_take && snoop_stored;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (snoop_store) begin
       snoop_head_entry[snoop_write_index] <= rx_head_q;
       snoop_addr_entry[snoop_write_index] <= rx_data_q[39:6];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       snoop_write_index <= 1'b0;
       snoop_read_index <= 1'b0;
@@ -141,14 +142,14 @@ module fca_mesh_if (
   assign resp_store = rx_resp && !(resp_take && !resp_stored);
   assign resp_unload = resp_take && resp_stored;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (resp_store) begin
       resp_head_entry[resp_write_index] <= rx_head_q;
       resp_data_entry[resp_write_index] <= rx_data_q;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       resp_write_index <= 3'd0;
       resp_read_index <= 3'd0;
@@ -180,10 +181,8 @@ module fca_mesh_if (
   logic [2:0]   tx0_write_index;
   logic [2:0]   tx0_read_index;
   logic [2:0]   tx0_count;
-  logic         tx0_enqueue;
   logic         tx0_send;
 
-  assign tx0_enqueue = tx0_push && clock_on;
   assign tx0_free = 3'(TX0_DEPTH) - tx0_count;
 
   always_ff @(posedge gated_clk) begin
@@ -193,17 +192,17 @@ module fca_mesh_if (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       tx0_write_index <= 3'd0;
       tx0_read_index <= 3'd0;
       tx0_count <= 3'd0;
     end else begin
-      if (tx0_enqueue)
+      if (tx0_push)
         tx0_write_index <= tx0_write_index == 3'(TX0_DEPTH - 1) ? 3'd0 : tx0_write_index + 3'd1;
       if (tx0_send)
         tx0_read_index <= tx0_read_index == 3'(TX0_DEPTH - 1) ? 3'd0 : tx0_read_index + 3'd1;
-      tx0_count <= tx0_count + 3'(tx0_enqueue) - 3'(tx0_send);
+      tx0_count <= tx0_count + 3'(tx0_push) - 3'(tx0_send);
     end
   end
 
@@ -213,10 +212,8 @@ module fca_mesh_if (
   logic [2:0]   tx2_write_index;
   logic [2:0]   tx2_read_index;
   logic [2:0]   tx2_count;
-  logic         tx2_enqueue;
   logic         tx2_send;
 
-  assign tx2_enqueue = tx2_push && clock_on;
   assign tx2_free = 3'(TX2_DEPTH) - tx2_count;
 
   always_ff @(posedge gated_clk) begin
@@ -226,17 +223,17 @@ module fca_mesh_if (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       tx2_write_index <= 3'd0;
       tx2_read_index <= 3'd0;
       tx2_count <= 3'd0;
     end else begin
-      if (tx2_enqueue)
+      if (tx2_push)
         tx2_write_index <= tx2_write_index == 3'(TX2_DEPTH - 1) ? 3'd0 : tx2_write_index + 3'd1;
       if (tx2_send)
         tx2_read_index <= tx2_read_index == 3'(TX2_DEPTH - 1) ? 3'd0 : tx2_read_index + 3'd1;
-      tx2_count <= tx2_count + 3'(tx2_enqueue) - 3'(tx2_send);
+      tx2_count <= tx2_count + 3'(tx2_push) - 3'(tx2_send);
     end
   end
 
@@ -257,7 +254,7 @@ module fca_mesh_if (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       tx0_credits <= 3'(TX_CREDITS);
       tx2_credits <= 3'(TX_CREDITS);
@@ -268,8 +265,8 @@ module fca_mesh_if (
   end
 
   // tx arbitration, VC2 first
-  assign tx2_send = tx2_count != 3'd0 && tx2_credits != 3'd0;
-  assign tx0_send = !tx2_send && tx0_count != 3'd0 && tx0_credits != 3'd0;
+  assign tx2_send = clock_on && tx2_count != 3'd0 && tx2_credits != 3'd0;
+  assign tx0_send = clock_on && !tx2_send && tx0_count != 3'd0 && tx0_credits != 3'd0;
 
   // tx pin registers
   logic         tx_valid_q;
@@ -284,20 +281,23 @@ module fca_mesh_if (
       tx_valid_q <= tx2_send || tx0_send;
   end
 
-  // The fields reset too, so the pins are known before the first flit.
+  // The fields reset too, so the pins are known before the first flit. The reset sits inside the enable, so that
+  // synthesis puts the fields behind a leaf gate like the rx pin registers and they are not clocked in idle.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      tx_vc_q <= 2'd0;
-      tx_head_q <= 16'd0;
-      tx_data_q <= 128'd0;
-    end else if (tx2_send) begin
-      tx_vc_q <= 2'd2;
-      tx_head_q <= tx2_head_entry[tx2_read_index];
-      tx_data_q <= tx2_data_entry[tx2_read_index];
-    end else if (tx0_send) begin
-      tx_vc_q <= 2'd0;
-      tx_head_q <= tx0_head_entry[tx0_read_index];
-      tx_data_q <= tx0_data_entry[tx0_read_index];
+    if (reset || tx2_send || tx0_send) begin
+      if (reset) begin
+        tx_vc_q <= 2'd0;
+        tx_head_q <= 16'd0;
+        tx_data_q <= 128'd0;
+      end else if (tx2_send) begin
+        tx_vc_q <= 2'd2;
+        tx_head_q <= tx2_head_entry[tx2_read_index];
+        tx_data_q <= tx2_data_entry[tx2_read_index];
+      end else begin
+        tx_vc_q <= 2'd0;
+        tx_head_q <= tx0_head_entry[tx0_read_index];
+        tx_data_q <= tx0_data_entry[tx0_read_index];
+      end
     end
   end
 

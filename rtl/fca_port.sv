@@ -1,7 +1,8 @@
 // One memory port: mesh link, TLB, fabric FIFOs, cache pipeline and coherence controller behind one root clock gate.
 // The gate's enable is a flop on the free-running clock. It opens for a flit or credit on the mesh pins, a request
 // in the request FIFO or any unit with work left, so that a flit captured at the end of one cycle meets an open gate
-// at the end of the next. Reset holds the gate open.
+// at the end of the next. Reset holds the gate open. Only the pin registers, synchronizers, the FIFO pointers,
+// handshakes and request head, the epoch and the enable flop stay on the free-running clock.
 module fca_port #(
   parameter int TLB_ENTRIES = 16
 ) (
@@ -83,7 +84,9 @@ module fca_port #(
                        || coherence_busy;
   end
 
-  assign clock_on = gate_enable_q || sys_reset;
+  // A TLB write from the register block gives no notice a cycle ahead, so it opens the gate in its own cycle. It
+  // comes straight from a register block flop, which keeps this enable path short.
+  assign clock_on = gate_enable_q || sys_reset || tlb_write_valid;
 
   fca_clock_gate u_clock_gate (
     .clk         (clk_sys),
@@ -228,7 +231,6 @@ module fca_port #(
   fca_tlb #(
     .TLB_ENTRIES (TLB_ENTRIES)
   ) u_tlb (
-    .clk             (clk_sys),
     .gated_clk       (gated_clk),
     .reset           (sys_reset),
     .req_valid       (req_valid),

@@ -142,6 +142,7 @@ module fca_reg_block (
 
   fca_reg_channels u_channels (
     .clk               (clk_sys),
+    .gated_clk         (gated_clk),
     .reset             (sys_reset),
     .clk_fab           (clk_fab),
     .fab_reset         (fab_reset),

@@ -1,9 +1,11 @@
 // Register channels to the fabric: the down, up and reply dual-clock FIFOs and their fabric pin registers.
 // The fabric side drains the down FIFO in every clk_fab cycle it holds a message. Up messages and replies are
 // parity-checked at the pins and cross with the result. The channels count as active in clk_sys only while all
-// three FIFOs are out of their reset handshakes.
+// three FIFOs are out of their reset handshakes. The down FIFO's storage runs on the register block's gated clock,
+// which is open in every cycle with a push.
 module fca_reg_channels (
   input  logic        clk,
+  input  logic        gated_clk,
   input  logic        reset,
   input  logic        clk_fab,
   input  logic        fab_reset,
@@ -54,6 +56,7 @@ module fca_reg_channels (
     .DEPTH (DOWN_DEPTH)
   ) u_down_fifo (
     .write_clk          (clk),
+    .storage_clk        (gated_clk),
     .write_reset        (reset),
     .write_system_reset (reset),
     .write_push         (down_push),
@@ -121,6 +124,7 @@ module fca_reg_channels (
     .DEPTH (UP_DEPTH)
   ) u_up_fifo (
     .write_clk          (clk_fab),
+    .storage_clk        (clk_fab),
     .write_reset        (fab_reset),
     .write_system_reset (sys_reset_fab),
     .write_push         (up_pin_valid),
@@ -170,6 +174,7 @@ module fca_reg_channels (
     .DEPTH (REPLY_DEPTH)
   ) u_reply_fifo (
     .write_clk          (clk_fab),
+    .storage_clk        (clk_fab),
     .write_reset        (fab_reset),
     .write_system_reset (sys_reset_fab),
     .write_push         (reply_pin_valid),

@@ -1,12 +1,11 @@
 // Fully associative TLB of one memory port, between the request FIFO and the cache pipeline.
 // A request leaves the request FIFO only with a response slot reserved, and its VPN is compared with every entry on
 // the way into the lookup stage. From that stage the PPN of the matching entry is muxed straight onto the xreq
-// outputs, or the request is held as a pending page fault until software retries or aborts it. The table sits on the
-// free-running clock so that register writes and reads never wait for the root gate.
+// outputs, or the request is held as a pending page fault until software retries or aborts it. A register write to
+// the table opens the root gate for its own cycle, and reads need no clock, so the register port never waits.
 module fca_tlb #(
   parameter int TLB_ENTRIES = 16
 ) (
-  input  logic         clk,
   input  logic         gated_clk,
   input  logic         reset,
 
@@ -58,7 +57,7 @@ module fca_tlb #(
   logic [26:0] entry_vpn [TLB_ENTRIES];
   logic [30:0] entry_word [TLB_ENTRIES];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int i = 0; i < TLB_ENTRIES; i++) begin
       if (reset) begin
         entry_vpn[i] <= '0;

@@ -3,13 +3,15 @@
 // sees the request and sends its copy back as the acknowledge, and the request drops once the acknowledge is seen and
 // the reset has ended. A side pushes or pops only when no handshake is in flight in either direction. The system
 // reset reaches both sides together, and during it each request is simply held high, which also gives every
-// register of the handshake a known value after power-up.
+// register of the handshake a known value after power-up. The storage has a clock of its own, which is write_clk or
+// a gated copy of it that runs in every cycle with a push.
 module fca_dc_fifo #(
   parameter WIDTH = 8,
   parameter DEPTH = 8,
   parameter OUTPUT_REGISTER = 0
 ) (
   input  logic                   write_clk,
+  input  logic                   storage_clk,
   input  logic                   write_reset,
   input  logic                   write_system_reset,
   input  logic                   write_push,
@@ -148,7 +150,7 @@ module fca_dc_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
+  always_ff @(posedge storage_clk) begin
     if (write_take)
       entry[write_bin[ABITS-1:0]] <= write_data;
   end
