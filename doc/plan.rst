@@ -295,8 +295,10 @@ The resets are active low and asserted asynchronously. Each domain synchronizes 
 uses it synchronously, because ASAP7 scan flops have no reset pin. A reset also reaches, synchronized, every other
 domain that shares a crossing with it, and both sides of a crossing reset together. A dual-clock FIFO clears both
 pointers, and neither side accepts a transfer until both are out of reset and each has seen the other's reset end.
-During ``rst_sys_n``, which reaches both sides, each side simply holds its reset request high, so every register of
-the handshake has a known value after power-up, and the handshake ends once the reset is released. A
+During ``rst_sys_n``, which reaches both sides, each side raises its reset request once the acknowledge of any
+earlier handshake has fallen, holds it high, and sends no acknowledge of its own. Every register of the handshake
+then has a known value after power-up, and the handshake ends once the reset is released. A request dropped by an
+old acknowledge would let the read side restart before the pointers clear, and it would then read stale slots. A
 fabric reset also toggles an epoch bit, and pushes from the cache that carry the old epoch are dropped, which is how
 misses in flight finish into the cache while their responses are lost.
 

@@ -157,7 +157,11 @@ analysis uses.
        the reset value, an INV sent right after it is answered, and the tile then works again. Then eight pairs of
        2-cycle ``rst_sys_n`` pulses, 40 to 85 cycles apart with ``clk_fab`` at 20 ns and 110 to 230 cycles apart at
        50 ns, so that the second comes while the first is still being carried into ``clk_fab`` and back. After
-       each pair the tile must serve both ports and a soft read.
+       each pair the tile must serve both ports and a soft read. Last, with ``clk_fab`` at 8, 10 and 20 ns, pairs
+       of a pulse four ``clk_fab`` cycles long and a 2-cycle one, one to two ``clk_fab`` periods apart in steps of
+       one ``clk_sys`` cycle, with the fabric pushing CPU-bound words from the end of each pulse. The words read
+       from TO_CPU must be the last ones pushed after the second pulse, in order and once, and the tile must not
+       fence.
      - DR-3, DR-7
    * - ``+test=reset_fab``
      - ``rst_fab_n`` alone, twice: with a page fault and a load queued behind it, a held soft access and a held
@@ -270,8 +274,13 @@ Limits of the bench
 - A ``rst_sys_n`` pulse that no ``clk_fab`` edge sees reaches the fabric side through the tile's synchronizers at a
   time the bench does not know. The fabric-side pin checks (``fabN_req_ready`` after a reset, outputs at 0, held
   outputs) pause for 8 ``clk_fab`` cycles after such a pulse, and the tests apply short pulses only with both
-  ports and the register channels idle. Up messages and replies that arrive a few ``clk_fab`` cycles after the
-  second pulse of a close pair are therefore not run, and the FIFOs can return stale words then (see `Mutants`_).
+  ports idle. The register channels are idle too, except in the last pairs of the reset_sys run, where the fabric
+  pushes up messages from the end of each pulse. The CPU may then miss the first words after the second pulse,
+  since no port accepts a transfer while the logic behind it is in reset (*Sabie-FCA interface specification*,
+  Resets), but every word it reads must be one of the last pushed. The replies sent there find no access pending
+  and are dropped, so a stale reply would show only by meeting a soft access with its seq, which the run does not
+  arrange. Before the handshake fix, pairs of two 2-cycle pulses hardly ever made the FIFOs return stale words, while a
+  first pulse of a few ``clk_fab`` cycles did (see `Mutants`_).
 
 
 Mutants
@@ -349,15 +358,12 @@ line changed for the system reset: control mutant 108 is now in ``fca_reg_contro
        every pin in all twelve runs.
    * - ``fca_dc_fifo``: the reply FIFO takes a push while its own reset request is waiting for the acknowledge
        (``!write_request`` tied to 1 in ``write_active``)
-     - In a handshake that runs as intended, the word is cleared with the write pointer when the acknowledge comes,
-       and the read side never reads it, because it sees the request before the pointer. It can only come out
-       through a stale read, in which the read side takes a slot the write side has not refilled. The unchanged
-       FIFO makes such reads too. When ``rst_sys_n`` reaches ``clk_fab`` for a single cycle while the acknowledge
-       of the previous handshake is still high, that old acknowledge ends the new request at once. The real one
-       comes a cycle later and clears the write pointer again, after the read side has restarted and taken a
-       word. The read side then takes three more words from its two slots, the word it has just taken among
-       them. The changed FIFO differs only in what those slots hold, so a run that passes on the unchanged RTL
-       cannot tell the two apart. Random simulations of the
-       FIFO with the tile's reset synchronizers and bridge, and of the tile driven only at its pins, both not
-       kept in the repository, show these stale reads after close ``rst_sys_n`` pulses with up messages arriving.
+     - The word is cleared with the write pointer when the acknowledge comes, and the read side never reads it,
+       because it sees the request before the pointer. It could only come out through a stale read, in which the
+       read side takes a slot the write side has not refilled. Such reads happened before the handshake fix, when
+       ``rst_sys_n`` reached ``clk_fab`` for a single cycle while the acknowledge of the previous handshake was
+       still high. The old acknowledge then ended the new request at once, and the real one cleared the write
+       pointer again after the read side had restarted. The system reset now raises a request only once the old
+       acknowledge has fallen and holds the side's own acknowledge low, and the last pairs of the reset_sys run
+       check for stale words at the pins.
 

@@ -24,8 +24,6 @@ module fca_tb_fabr (
 
   // cycles a reset may take to reach the pins through its synchronizers
   localparam int GRACE = 4;
-  // the fabric sends nothing up this soon after a reset
-  localparam int SETTLE = 30;
 
   int reset_cycles = 0;
   int since_reset = 1000;
@@ -116,7 +114,7 @@ module fca_tb_fabr (
 
   function automatic void choose_up();
     next_up_valid = 0;
-    if (since_reset < SETTLE)
+    if (since_reset < fabric_settle)
       return;
 
     // the fabric drains its copies of the fabric-bound FIFOs
@@ -162,7 +160,7 @@ module fca_tb_fabr (
 
   function automatic void choose_reply();
     next_reply_valid = 0;
-    if (since_reset < SETTLE || reply_queue.size() == 0)
+    if (since_reset < fabric_settle || reply_queue.size() == 0)
       return;
     if (reply_queue[0].delay > 0) begin
       reply_queue[0].delay--;

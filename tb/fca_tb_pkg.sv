@@ -250,6 +250,8 @@ package fca_tb_pkg;
   int        cpu_credit [2] = '{8, 8};
   int        token_credit [2] = '{255, 255};
   int        fabric_pop_percent = 100;
+  // the fabric sends nothing up this many clk_fab cycles after a reset it sees
+  int        fabric_settle = 30;
   bit        reply_auto = 1;
   int        reply_delay = 4;
   bit [31:0] soft_regs [int];

@@ -2503,6 +2503,9 @@ package fca_tb_tests_pkg;
       phase("two short rst_sys_n pulses close together with a slow fabric clock");
       for (int k = 0; k < 8; k++)
         reset_pair(k < 4 ? 20.0 : 50.0, k < 4 ? 40 + 15 * k : 110 + 40 * (k - 4));
+
+      phase("close rst_sys_n pairs with CPU-bound words pushed right after the second pulse");
+      up_after_pairs();
     endtask
 
     // Each pulse is 2 clk_sys cycles. The second comes while the first is still being carried into clk_fab and
@@ -2532,6 +2535,148 @@ package fca_tb_tests_pkg;
       soft_read(13 + gap);
       wait_idle(0);
       wait_idle(1);
+      fab_period = 2.857;
+      quiesce();
+    endtask
+
+    // A CPU-bound word names its pair, the reset pulse it followed, its FIFO and its place.
+    function bit [31:0] pulse_word(int pair, int pulse, int index, int place);
+      return {8'hC5, 8'(pair), 4'(pulse), 4'(index), 8'(place)};
+    endfunction
+
+    function string pulse_word_origin(bit [31:0] word, int pair);
+      if (word[31:24] != 8'hC5 || word[15:12] > 2 || word[11:8] > 1 || word[7:0] > 7)
+        return "a word the fabric never pushed";
+      if (word[23:16] != 8'(pair))
+        return $sformatf("word %0d of pair %0d, an earlier one", word[7:0], word[23:16]);
+      if (word[15:12] == 0)
+        return $sformatf("word %0d pushed before the first pulse", word[7:0]);
+      if (word[15:12] == 1)
+        return $sformatf("word %0d pushed between the pulses", word[7:0]);
+      return $sformatf("word %0d pushed after the second pulse, read again or out of order", word[7:0]);
+    endfunction
+
+    // A long rst_sys_n pulse, then a 2-cycle one gap cycles after it. The fabric pushes CPU-bound words one each
+    // clk_fab cycle, alternating between the FIFOs, before the pair and from the end of each pulse, and sends two
+    // replies with no access pending after the second. It starts again with eight credits per FIFO at each pulse.
+    // A word that reaches the tile while its fabric side is still in reset is lost, so the CPU may miss the first
+    // ones after the second pulse. The words it reads must be the last ones pushed, in order and once, and the
+    // replies must be dropped.
+    task up_after_pair(int pair, real period, int first_cycles, int gap, int words, inout int pushed, inout int read,
+                       inout int failed);
+      bit [31:0] value;
+      bit wrong = 0;
+      string label;
+      label = $sformatf("pair %0d (clk_fab %0.3f ns, pulses of %0d and 2 cycles, %0d apart)", pair, period,
+                        first_cycles, gap);
+      fab_period = period;
+      // The fabric sends at once after a reset from here to the end of the run. We set this in every pair and never
+      // back, because Verilator dropped the store when it stood before the sweep with a restore after it.
+      fabric_settle = 0;
+      fab_wait(2);
+
+      // words from before the pair
+      for (int place = 0; place < 4; place++)
+        for (int j = 0; j < 2; j++)
+          if (cpu_credit[j] > place)
+            fabric_push(j, pulse_word(pair, 0, j, place));
+      fab_wait(2);
+
+      // the pair, with words after each pulse
+      for (int n = 1; n <= 2; n++) begin
+        @(negedge vif.clk_sys);
+        vif.rst_sys_n = 0;
+        sys_wait(n == 1 ? first_cycles : 2);
+        @(negedge vif.clk_sys);
+        vif.rst_sys_n = 1;
+        fabric_side_reset();
+        for (int place = 0; place < words; place++)
+          for (int j = 0; j < 2; j++)
+            fabric_push(j, pulse_word(pair, n, j, place));
+        if (n == 1)
+          sys_wait(gap);
+      end
+      send_reply(0, $urandom);
+      send_reply(1, $urandom);
+      wait_up_sent();
+      fab_wait(12);
+      sys_wait(100);
+
+      // mirrors back at their reset values
+      system_reset_state();
+      generated.delete();
+      plain_mirror = '{default: 32'h0};
+      timeout_mirror = 1024;
+
+      // The fabric pushed only with credit, so a fence means that the tile took a word twice or a stale one. We
+      // clear it to read what the TO_CPU FIFOs hold.
+      reg_read(A_FENCE, value);
+      if (value != 0) begin
+        reg_read(A_ERROR, value);
+        fail($sformatf("%s: the tile is fenced with ERROR %0d", label, value));
+        wrong = 1;
+        clear_fence();
+      end else begin
+        reg_expect(A_ERROR, 0);
+      end
+
+      // A word read past those pushed would return a credit the fabric never spent, so we then read only one.
+      for (int j = 0; j < 2; j++) begin
+        int count;
+        int first;
+        bit mismatch = 0;
+        reg_read(A_CPU_COUNT + 16'(4 * j), value);
+        count = int'(value);
+        first = cpu_words[j].size() - count;
+        pushed += cpu_words[j].size();
+        if (first < 0) begin
+          reg_read(A_TO_CPU + 16'(4 * j), value);
+          fail($sformatf("%s: TO_CPU_COUNT[%0d] is %0d after %0d words, and the first read is %h, %s", label, j, count,
+                         cpu_words[j].size(), value, pulse_word_origin(value, pair)));
+          wrong = 1;
+          continue;
+        end
+        for (int i = 0; i < count; i++) begin
+          reg_read(A_TO_CPU + 16'(4 * j), value);
+          if (value != cpu_words[j][first + i]) begin
+            if (!mismatch)
+              fail($sformatf("%s: TO_CPU[%0d] read %0d of %0d is %h, %s", label, j, i + 1, count, value,
+                             pulse_word_origin(value, pair)));
+            mismatch = 1;
+          end else begin
+            read++;
+            pass_check();
+          end
+        end
+        if (mismatch)
+          wrong = 1;
+        else
+          reg_expect(A_CPU_COUNT + 16'(4 * j), 0);
+      end
+      if (wrong)
+        failed++;
+      soft_read(100 + pair);
+    endtask
+
+    // The second pulse can reach clk_fab for a single cycle, one cycle after the first has ended there and while
+    // the acknowledge of its FIFO handshakes is still high. That needs a first pulse of a few clk_fab cycles and a
+    // gap of one to two, which the sweep covers one clk_sys cycle at a time.
+    task up_after_pairs();
+      real periods [3] = '{8.0, 10.0, 20.0};
+      int pair = 0;
+      foreach (periods[p]) begin
+        int pushed = 0;
+        int read = 0;
+        int failed = 0;
+        int low = int'(periods[p]) - 2;
+        int high = int'(2.0 * periods[p]) + 2;
+        for (int gap = low; gap <= high; gap++) begin
+          up_after_pair(pair, periods[p], int'(4.0 * periods[p]), gap, gap % 2 == 0 ? 8 : 4, pushed, read, failed);
+          pair++;
+        end
+        phase($sformatf("clk_fab %0.3f ns: %0d of %0d pairs failed, the CPU read %0d of %0d words pushed after them",
+                        periods[p], failed, high - low + 1, read, pushed));
+      end
       fab_period = 2.857;
       quiesce();
     endtask

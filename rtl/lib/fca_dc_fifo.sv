@@ -2,9 +2,10 @@
 // A reset on either side starts a four-phase handshake: the side raises its request, the other side clears while it
 // sees the request and sends its copy back as the acknowledge, and the request drops once the acknowledge is seen and
 // the reset has ended. A side pushes or pops only when no handshake is in flight in either direction. The system
-// reset reaches both sides together, and during it each request is simply held high, which also gives every
-// register of the handshake a known value after power-up. The storage has a clock of its own, which is write_clk or
-// a gated copy of it that runs in every cycle with a push.
+// reset reaches both sides together. During it each side holds its request high once the previous acknowledge has
+// fallen and sends no acknowledge back, which also gives every register of the handshake a known value after
+// power-up. The storage has a clock of its own, which is write_clk or a gated copy of it that runs in every cycle
+// with a push.
 module fca_dc_fifo #(
   parameter WIDTH = 8,
   parameter DEPTH = 8,
@@ -40,6 +41,7 @@ module fca_dc_fifo #(
   logic             write_request;
   logic             write_again;
   logic             write_ack;
+  logic             write_echo;
   logic             write_sees_read_request;
   logic             write_read_request_delayed;
   logic             write_clear;
@@ -52,6 +54,7 @@ module fca_dc_fifo #(
   logic             read_request;
   logic             read_again;
   logic             read_ack;
+  logic             read_echo;
   logic             read_sees_write_request;
   logic             read_write_request_delayed;
   logic             read_clear;
@@ -77,7 +80,7 @@ module fca_dc_fifo #(
 
   fca_sync u_read_ack_sync (
     .clk (read_clk),
-    .d   (write_sees_read_request),
+    .d   (write_echo),
     .q   (read_ack)
   );
 
@@ -96,18 +99,20 @@ module fca_dc_fifo #(
 
   fca_sync u_write_ack_sync (
     .clk (write_clk),
-    .d   (read_sees_write_request),
+    .d   (read_echo),
     .q   (write_ack)
   );
 
   // write side reset handshake
-  // A reset that comes while the previous acknowledge is still high is kept in write_again and raised as a new
-  // request only after the acknowledge has fallen, so the read side always sees a fresh rising edge.
+  // A reset that comes while the previous acknowledge is still high, the system reset included, is kept in
+  // write_again and raised as a new request only after the acknowledge has fallen, so the read side always sees a
+  // fresh rising edge. A request raised over the old acknowledge would be dropped on it, and the late acknowledge of
+  // the new request would then clear the pointer after the read side has restarted.
   always_ff @(posedge write_clk) begin
-    if (write_system_reset)
+    if (write_system_reset && !write_ack)
       write_request <= 1'b1;
     else if (write_request) begin
-      if (write_ack && !write_reset)
+      if (write_ack && !write_reset && !write_system_reset)
         write_request <= 1'b0;
     end else if (!write_ack && (write_reset || write_again)) begin
       write_request <= 1'b1;
@@ -115,15 +120,21 @@ module fca_dc_fifo #(
   end
 
   always_ff @(posedge write_clk) begin
-    if (write_system_reset || write_request || !write_ack)
+    if (write_request || !write_ack)
       write_again <= 1'b0;
-    else if (write_reset)
+    else if (write_reset || write_system_reset)
       write_again <= 1'b1;
   end
 
   // The read side's request must be seen low on two edges, because its copy of read_gray may resolve one edge late.
   always_ff @(posedge write_clk) begin
     write_read_request_delayed <= write_sees_read_request;
+  end
+
+  // The acknowledge is held low during the system reset. This gives the handshake loop a known value after
+  // power-up, and a request of the read side is answered only once this side is out of reset.
+  always_ff @(posedge write_clk) begin
+    write_echo <= write_sees_read_request && !write_system_reset;
   end
 
   assign write_active = !write_reset && !write_request && !write_again && !write_ack && !write_sees_read_request
@@ -157,10 +168,10 @@ module fca_dc_fifo #(
 
   // read side reset handshake
   always_ff @(posedge read_clk) begin
-    if (read_system_reset)
+    if (read_system_reset && !read_ack)
       read_request <= 1'b1;
     else if (read_request) begin
-      if (read_ack && !read_reset)
+      if (read_ack && !read_reset && !read_system_reset)
         read_request <= 1'b0;
     end else if (!read_ack && (read_reset || read_again)) begin
       read_request <= 1'b1;
@@ -168,14 +179,18 @@ module fca_dc_fifo #(
   end
 
   always_ff @(posedge read_clk) begin
-    if (read_system_reset || read_request || !read_ack)
+    if (read_request || !read_ack)
       read_again <= 1'b0;
-    else if (read_reset)
+    else if (read_reset || read_system_reset)
       read_again <= 1'b1;
   end
 
   always_ff @(posedge read_clk) begin
     read_write_request_delayed <= read_sees_write_request;
+  end
+
+  always_ff @(posedge read_clk) begin
+    read_echo <= read_sees_write_request && !read_system_reset;
   end
 
   assign read_active = !read_reset && !read_request && !read_again && !read_ack && !read_sees_write_request
