@@ -75,7 +75,14 @@ registers and port 0's gate enable, which arrived 40 to 50 ps ahead of the mean.
   or a clone, without moving it or changing its master. The script had compared only place and master, so those
   nets kept their old wires. 461 such cells and 138 flipped ones were missed. The script now compares
   orientation and the net of every pin as well, and retries the router on DRT-0206 with the named nets (commit
-  127cb5c). That version has not run yet.
+  127cb5c).
+* Fourth run (1,302 changed cells, 2,184 with their neighbours, 4,305 nets): the router reached 0 violations
+  (7,064, 369, 239, 10, 0 by iteration) and the stage then stopped on ``[ERROR ODB-0269] Unable to open
+  $::env(REPORTS_DIR)/eco_route_drc.rpt to write markers``, because ``tee`` substitutes nothing in the command
+  it is given (commit e8b69f2).
+
+A fifth run with that fix started on the same database after sign-off, and its result is not part of this
+record.
 
 Sign-off therefore read the routed database before the ECO, the ``base`` variant.
 

@@ -17,19 +17,26 @@ The tile is implemented flat in ASAP7 as one level, `sabie_fca`, with ten SRAM m
 
 The design is **not signed off**. RTL freeze is declared at commit 1807e81, whose synthesized netlist sets the
 outline: die 258.660 x 199.530 um (51,610 um2), core 256.500 x 197.370 um at 54% starting utilization
-(`flow/outline.mk`). Two RTL changes followed the freeze, each for a failing result:
+(`flow/outline.mk`). Four RTL changes followed the freeze, each for a failing result:
 
 | Commit | Change | Result that asked for it |
 |---|---|---|
 | b58cca4 | the dual-clock FIFOs hold their reset requests high during `rst_sys_n` | four-state check: 12 of 17 control outputs unknown after reset |
 | 6d613d1 | the port request FIFOs have a registered head, so the TLB compare starts from flops | setup repair after the tree stalled at -70.4 ps on `u_port0.u_tlb.s1_allowed`, a 913 ps path (run `sram-measured`) |
+| 415482b | the mesh buffers, the TLB table and the response FIFO's storage sit behind the port root gates | `scripts/power_ratio.py`: idle at 25.4% of full load (limit 15%), run `clean-route` |
+| e45f6de | a system reset raises a dual-clock FIFO's reset request only once the old acknowledge has fallen | bench `test=reset_sys`: stale and repeated TO_CPU words after close `rst_sys_n` pairs (6 of 53 pairs) |
+
+The last two changes came after run `clean-route` and have not been through the flow yet. On their RTL, bench,
+coverage and mutants pass (27 of 30), and in synthesis the flops on the free-running clock fall from 10,091 to
+1,127. The layout figures below are those of the RTL of commit 6d613d1.
 
 Run `clean-route` (RTL of commit 6d613d1, flow of commit 726ffe5, recorded in `runs/2026-12-22-clean-route.rst`)
 took the design from an empty build folder to a GDS in 1 h 40 min on 8 threads, with detailed routing at 0
 violations, and ran `signoff` on every check in both modes and the own checks on that layout, from the checkout at
 commit 406b402. The sign-off record
-`runs/signoff.csv` comes from that run. The ECO stage did not complete on it (three runs stopped in routing or
-on a script error, each fixed since, commit 127cb5c), so sign-off read the routed database before the ECO.
+`runs/signoff.csv` comes from that run. The ECO stage did not complete on it in time for sign-off (four runs
+stopped in routing or on a script error, each fixed since, commit e8b69f2), so sign-off read the routed database
+before the ECO.
 
 Closed: the specification and models, the RTL and its bench, coverage and mutants in CI, the constraints for `func`
 and `shift`, the flow from synthesis to GDS with a stage target each, and on the layout of run `clean-route` every
@@ -49,6 +56,8 @@ Open, each listed in `signoff/pending` with its figure:
 * standard-cell power in idle (25.4% of full load, limit 15%) and partial load (63.8%, limit 60%): the clock tree
   above 749 closed leaf gates and 565 free-running registers run in idle, which an RTL change to the clock gating
   would address (run `cts-leaf`);
+* the layout of the RTL of commits 415482b and e45f6de: the flow, the layout checks and the own checks on the
+  layout have not run on it;
 * `make signoff` has not yet run to its end in one piece, since the ECO stage stopped.
 
 The figures below come from run `clean-route` (RTL of commit 6d613d1, flow of commit 726ffe5) unless the source
