@@ -81,8 +81,9 @@ registers and port 0's gate enable, which arrived 40 to 50 ps ahead of the mean.
   $::env(REPORTS_DIR)/eco_route_drc.rpt to write markers``, because ``tee`` substitutes nothing in the command
   it is given (commit e8b69f2).
 
-A fifth run with that fix started on the same database after sign-off, and its result is not part of this
-record.
+A fifth run with that fix started on the same database after sign-off. Its router went through the same
+iterations to 0 violations, and it wrote the eco variant's database and final report. Sign-off has not read that
+database, and no timing figure of it is recorded here.
 
 Sign-off therefore read the routed database before the ECO, the ``base`` variant.
 

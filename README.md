@@ -36,7 +36,7 @@ violations, and ran `signoff` on every check in both modes and the own checks on
 commit 406b402. The sign-off record
 `runs/signoff.csv` comes from that run. The ECO stage did not complete on it in time for sign-off (four runs
 stopped in routing or on a script error, each fixed since, commit e8b69f2), so sign-off read the routed database
-before the ECO.
+before the ECO. A fifth ECO run, after sign-off, routed its changes to 0 violations; sign-off has not read it.
 
 Closed: the specification and models, the RTL and its bench, coverage and mutants in CI, the constraints for `func`
 and `shift`, the flow from synthesis to GDS with a stage target each, and on the layout of run `clean-route` every
