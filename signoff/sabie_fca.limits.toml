@@ -2,9 +2,11 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 cells; this is a ceiling of twice that, since
-# synthesis settings alone move the count by half.
-cells = 100000
+# Planned size. The first estimate was about 50,000 cells; the first synthesis
+# of the complete RTL, with TLB_ENTRIES at 8, the smallest accepted depth,
+# counted about 91,000, because the FIFOs and mesh buffers hold about 24,500
+# flops. The plan is corrected to that count, and function is not cut.
+cells = 91000
 
 [limits]
 # 3% per rail at 1.25 times full-load power. Static drop is linear in the
@@ -92,3 +94,10 @@ max = 8
 [[goal]]
 figure = "macro_area_um2"
 min = 14348.0
+
+# Outline, fixed at RTL freeze: a 1.3:1 rectangle at 54% starting
+# utilization of the frozen RTL's synthesized netlist, die 258.660 x 199.530 um.
+[[goal]]
+figure = "die_area_um2"
+min = 51610.0
+max = 51611.0
