@@ -408,17 +408,53 @@ Clock tree
 ----------
 
 The three root gates sit together at the centre of the core, where the ``clk_sys`` trunk from the west pins
-branches, and the tree builder makes a tree below each gate and one for the free-running registers. It balances
-each branch well within itself but only coarsely against the others. In the first trees the port 1 branch arrived
-about 160 ps and the port 0 branch about 110 ps before the free-running registers. After the tree is built, the
-flow measures the mean arrival of each branch and puts a chain of buffers behind each root gate, about 21 ps each
-at the slow corner, until the branch means lie within about 30 ps of each other (``flow/scripts/cts_post.tcl``).
+branches. The tree builder makes a tree below each clock source and each clock gate (``-no_insertion_delay``: it pads
+no branch to the delay of the gates below it), and the flow then measures every register's latency and pads the tree
+to a common target for each clock (``flow/scripts/cts_balance.tcl``). Clock wires are estimated on M5 and routed on M4
+to M7.
 
-The tree builder would give the SRAMs a tree of their own and clock them about 150 ps before their registers, so
-their clock pins are set aside while the tree is built. Each SRAM is then joined to the net of its own root gate's
-branch whose arrival, plus the wire to its pin, comes nearest the branch's mean. Scan chains are ordered by root
-gate before location, so that a chain crosses between branches only a few times and hold repair along the chains
-stays small. Clock wires are estimated on M5 and routed on M4 to M7.
+The latency budget below comes from the stage delays of the tree builder's own tree on the placement of run
+``full-signoff`` (slow corner, placement parasitics, trial ``cts-pad`` in runs/), against the distances of this
+floorplan: the west clock pins lie about 129 um from the core's centre, and each port's half of the core is about
+122 x 197 um beside a 12 um centre column.
+
+=======================================  =============================  ==========  =================================
+Part                                     Distance                       Stages      Budget (slow corner)
+=======================================  =============================  ==========  =================================
+``clk_sys`` pin and trunk to the root    129 um                         3 buffers   195 ps (pin 45, buffers 32, 47,
+gates                                                                               70)
+root gate (ICGx1)                        at the trunk's end             1           40 to 70 ps, by its input slew
+distribution to the leaf gates           up to about 130 um             3 buffers   150 ps (about 400 ps at the leaf
+                                                                                    gates' inputs, 60 ps apart)
+leaf gate (ICGx1)                        beside its registers           1           30 to 40 ps
+below a leaf gate                        at most 30 um a leaf cluster   0 to 3      0 ps (one register, 402 of 723
+                                                                                    gates) to 100 ps (169 to 356)
+latest subtree, and the target                                                      about 560 ps
+=======================================  =============================  ==========  =================================
+
+Without padding, the registers of one clock would spread over 190 to 570 ps, since a gate that drives a single
+register is 100 ps earlier than one that drives 300, and the free-running registers skip both gates. The tree
+builder's own padding had put 339 delay buffers in chains of up to 23 and 1,237 dummy loads into the tree (run
+``full-signoff``), and still clocked the leaf gates of one port 70 ps apart: the launch register of the tag write
+row path was clocked 130 ps after its capture register. The flow therefore pads by measurement:
+
+* A head is a maximal subtree of buffers and clock gates that holds only registers. A head whose registers spread
+  more than 20 ps is split into the subtrees one level below it, which keeps the skew within a head at 20 ps.
+* The target of each clock is the latest mean of any head of 8 or more registers, set once before any pad.
+* A split head first takes, in front of it, what all its heads below lack, so that a clock gate stays ahead of its
+  registers. A trial that padded only after the gates clocked the leaf gates some 160 ps before the registers that
+  drive their enables, and the gating checks missed by up to 454 ps.
+* Pads are delay cells (HB2 to HB4, about 35 to 62 ps at the slow corner) and BUFx2 buffers (about 22 ps), chosen
+  by their delays as measured on the layout, in two rounds: the first fills from below, the second to within half a
+  buffer. The skew budget at the registers is thus 20 ps within a head and about 11 ps between heads.
+* The SRAMs are set aside while the tree is built and then hung from the nearest leaf-level net of their own root
+  gate's tree, through a BUFx8 beside that net's driver, and padded at the pin with BUFx4 buffers to 20 ps ahead of
+  their branch's mean (the write paths start at registers beside the macro).
+
+The launch and capture registers of the critical groups (C stage to the tag write row, data read to D, SRAM address
+and write data) share their port's root gate and distribution tree down to the point where their leaf gates part;
+the flow does not move them onto a deeper common branch. Scan chains are ordered by root gate before location, so
+that a chain crosses between branches only a few times and hold repair along the chains stays small.
 
 
 Timing budgets

@@ -65,12 +65,13 @@ FLOW_BACKEND = $(FLOW_COMMON) flow/backend.mk
 
 flow-cts: flow-place
 	$(STAGE) --name cts --after $(FLOW_STAMPS)/place.sha --inputs $(FLOW_BACKEND) \
-	  flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+	  flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/cts_balance.tcl \
 	  --outputs $(FLOW_RESULTS)/4_cts.odb -- $(ORFS) do-cts
 
 # The stock repair at global route is skipped (SKIP_INCREMENTAL_REPAIR):
-# grt_post.tcl repairs slew and capacitance and then hold with a bound on its
-# buffers, and the ECO stage repairs setup on the routed database. grt_pre.tcl
+# grt_post.tcl repairs slew and capacitance, setup to a margin, and hold with
+# a bound on its buffers; the ECO stage repairs what remains on the routed
+# database. grt_pre.tcl
 # takes the tree's non-default rules off before global routing. Global
 # routing's pin access runs on the routing stages' threads.
 flow-grt: flow-cts
@@ -100,13 +101,21 @@ flow-eco: flow-finish
 	  --outputs $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds -- \
 	  $(MAKE) --no-print-directory -f $(FCA_ROOT)/flow/flow.mk flow-eco-run
 
+# The second pass repairs again from the first pass's own extraction when a
+# class still fails, and otherwise leaves eco_pass2_clean and no change.
 flow-eco-run:
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	FCA_ECO_INPUT=$(FLOW_RESULTS)/6_final.odb FCA_ECO_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	  FCA_ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+	  FCA_ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb FCA_ECO_PASS=1 FCA_ECO_CLEAN_MARK=$(ECO_RESULTS)/eco_pass1_clean \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FCA_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_pass1.odb
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_pass1.spef
+	FCA_ECO_INPUT=$(ECO_RESULTS)/6_pass1.odb FCA_ECO_SPEF=$(ECO_RESULTS)/6_pass1.spef \
+	  FCA_ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb FCA_ECO_PASS=2 FCA_ECO_CLEAN_MARK=$(ECO_RESULTS)/eco_pass2_clean \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FCA_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_pass2
+	test -f $(ECO_RESULTS)/eco_pass2_clean || $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # Hand-off views in build/handoff: GDS, abstract LEF, netlist, SPEF, SDC and
 # a Liberty model for each corner, each corner in a session of its own

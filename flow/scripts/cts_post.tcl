@@ -1,5 +1,5 @@
-# After the clock tree: branches aligned, macros onto the register tree, then
-# timing repair against the measured tree
+# After the clock tree: subtrees padded to a common latency, macros onto the
+# register tree, then timing repair against the measured tree
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -53,34 +53,15 @@ proc fca_branch_means {} {
   return $means
 }
 
-# The tree builder balances each root gate's branch well within itself but
-# coarsely against the free-running clock. An early branch gets a chain of
-# buffers behind its gate, about 21 ps each at the slow corner.
-set means [fca_branch_means]
-set buffer [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0]
-dict for {branch mean} $means {
-  if {$branch eq "free"} {
-    continue
-  }
-  set count [expr {int(round(([dict get $means free] - $mean) / 21.0))}]
-  if {$count < 1} {
-    continue
-  }
-  set gate [$block findInst $branch]
-  set net [[$gate findITerm GCLK] getNet]
-  lassign [$gate getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $buffer -net [sta::find_net [$net getName]] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name "${branch}_align_$index"
-  }
-  puts "cts_post: $count buffers behind $branch"
-}
+# Each subtree of one gate's registers is padded to its clock's latest
+# mean (cts_balance.tcl), in place of the tree builder's own padding
+source [file join [file dirname [info script]] cts_balance.tcl]
+fca_balance_tree
 estimate_parasitics -placement
 set means [fca_branch_means]
 
-# Clock nets below a net, through buffers and inverters only, so that no
-# other clock gate's output is taken
+# Clock nets below a net, through the tree builder's buffers and inverters
+# only, so that no other clock gate's output is taken
 proc fca_tree_nets {net} {
   set found [list $net]
   set index 0
@@ -95,6 +76,11 @@ proc fca_tree_nets {net} {
       if {![string match {BUF*} [$master getName]] && ![string match {INV*} [$master getName]]} {
         continue
       }
+      # a pad of cts_balance.tcl is too weak to drive a macro's clock wire:
+      # a BUFx2 pad so chosen clocked an SRAM 270 ps late in a trial
+      if {[string match fca_pad_* [[$term getInst] getName]]} {
+        continue
+      }
       foreach out [[$term getInst] getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend found [$out getNet]
@@ -105,36 +91,20 @@ proc fca_tree_nets {net} {
   return $found
 }
 
-# Clock arrival in ps at a driver pin, at the slow corner
-proc fca_arrival {term} {
-  set pin [sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"]
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $times clk_sys slow]} {
-    return ""
-  }
-  return [sta::time_sta_ui [dict get $times clk_sys slow]]
-}
-
-# Each SRAM goes on a net of its own root gate's tree within
-# FCA_SRAM_CLOCK_REACH um of its clock pin, the one whose arrival at the pin
-# comes nearest FCA_SRAM_CLOCK_LEAD ps ahead of its branch's mean. The SRAMs
-# need 50 ps of hold on every input, and in the first pass a clock that came
-# over 40 to 156 um of wire at the branch mean left their write data 99 ps
-# short at the fast corner. An earlier SRAM clock costs the write paths, which
-# start at a register next to the macro, and gives the read paths the same
-# time: SRAM clocks 35 to 120 ps ahead of the mean left those write paths
-# 67 ps short after repair (run layer-adjust).
-#
-# The first choice takes FCA_SRAM_CLOCK_WIRE ps per um from the driver to the
-# pin. A wire model alone missed by 40 to 90 ps in both directions (runs
-# hold-repair and layer-adjust), so each choice is then measured on placement
-# parasitics, the macro's own delay per um is taken from the measurement,
-# and the choice is made again, for FCA_SRAM_CLOCK_ROUNDS rounds or until no
-# macro moves.
+# Each SRAM is clocked from the nearest leaf-level net of its own root
+# gate's tree (a net of the tree builder's that drives gates, registers or
+# pads), through a BUFx8 beside that net's driver, so that the wire to the
+# macro loads the tree with one buffer input only. Its pin is then padded
+# with BUFx4 buffers up to FCA_SRAM_CLOCK_LEAD ps ahead of its branch's mean.
+# The SRAMs need 50 ps of hold on every input, and a clock that came over
+# 40 to 156 um of wire at the branch mean once left their write data 99 ps
+# short at the fast corner; an earlier SRAM clock costs the write paths,
+# which start at a register next to the macro: SRAM clocks 35 to 120 ps
+# ahead of the mean left those paths 67 ps short after repair (run
+# layer-adjust). Choosing among nets of every level by their arrival, as
+# before the padding, hung two macros on the first level below a root gate
+# in a trial, and that wire's load moved the whole branch.
 set sram_lead $::env(FCA_SRAM_CLOCK_LEAD)
-set sram_reach $::env(FCA_SRAM_CLOCK_REACH)
-set sram_wire $::env(FCA_SRAM_CLOCK_WIRE)
-set sram_rounds $::env(FCA_SRAM_CLOCK_ROUNDS)
 
 # Slow-corner clock arrival in ps at a macro's clock pin, "" if untimed
 proc fca_pin_arrival {name} {
@@ -145,28 +115,22 @@ proc fca_pin_arrival {name} {
   return [sta::time_sta_ui [dict get $times clk_sys slow]]
 }
 
-# The candidate within reach whose arrival plus wire * distance comes nearest
-# the target; the reach grows by half until one lies within it, as beside the
-# far end of a tall macro
-proc fca_sram_choice {candidates reach wire target} {
-  set best ""
-  while {$best eq ""} {
-    foreach candidate $candidates {
-      lassign $candidate net arrival distance
-      if {$distance > $reach} {
-        continue
-      }
-      set cost [expr {abs($arrival + $wire * $distance - $target)}]
-      if {$best eq "" || $cost < $best_cost} {
-        set best $candidate
-        set best_cost $cost
-      }
+# A net drives the leaf level when one of its loads is no tree buffer
+proc fca_leaf_level {net} {
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
     }
-    set reach [expr {$reach * 1.5}]
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match fca_pad_* [$inst getName]] || (![string match BUF* $master] && ![string match INV* $master])} {
+      return 1
+    }
   }
-  return $best
+  return 0
 }
 
+set sram_index 0
 foreach entry $::fca_macro_clocks {
   lassign $entry name net_name
   set macro [$block findInst $name]
@@ -181,63 +145,83 @@ foreach entry $::fca_macro_clocks {
   set target($name) [expr {[dict get $means $gate] - $sram_lead}]
   set pin [$macro findITerm clk]
   lassign [$pin getAvgXY] ok pin_x pin_y
-  set candidates {}
+  set best ""
   foreach net [fca_tree_nets $root] {
+    if {![fca_leaf_level $net]} {
+      continue
+    }
     foreach term [$net getITerms] {
       if {![$term isOutputSignal]} {
         continue
       }
-      set arrival [fca_arrival $term]
-      if {$arrival eq ""} {
-        continue
-      }
       lassign [$term getAvgXY] ok x y
-      lappend candidates [list $net $arrival [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $net $distance $x $y]
+      }
     }
   }
-  if {![llength $candidates]} {
-    error "cts_post.tcl: no timed net below $net_name for $name"
+  if {$best eq ""} {
+    error "cts_post.tcl: no leaf-level net below $net_name for $name"
   }
-  set sram_candidates($name) $candidates
-  set sram_wire_of($name) $sram_wire
-  set chosen($name) [fca_sram_choice $candidates $sram_reach $sram_wire $target($name)]
-  $pin connect [lindex $chosen($name) 0]
+  lassign $best net distance x y
+  incr sram_index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] fca_sram_clock_$sram_index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set wire [odb::dbNet_create $block fca_sram_clock_net_$sram_index]
+  $wire setSigType CLOCK
+  [$buffer findITerm Y] connect $wire
+  $pin connect $wire
+  puts [format "cts_post: %s clk from %s, %.1f um away, target %.1f ps" $name [$net getName] $distance $target($name)]
 }
 
-for {set round 1} {$round <= $sram_rounds} {incr round} {
+# Long wires to the SRAM clock pins get buffers, before the padding below
+# measures them: done after it, this moved five SRAM clocks by 30 to 45 ps
+# in a trial
+estimate_parasitics -placement
+repair_clock_nets
+
+# What the chosen net leaves short of the target is padded at the pin with
+# BUFx4 buffers, since a delay cell is too weak for the macro's clock pin.
+# Each round takes each pin's delay per buffer from its own last round, held
+# between 15 and 40 ps (first guess 25 ps), and only the first round rounds
+# down.
+set sram_buffer BUFx4_ASAP7_75t_L
+foreach entry $::fca_macro_clocks {
+  set sram_step([lindex $entry 0]) 25.0
+}
+for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  set moved 0
+  set padded 0
   foreach entry $::fca_macro_clocks {
     set name [lindex $entry 0]
-    lassign $chosen($name) net arrival distance
     set measured [fca_pin_arrival $name]
     if {$measured eq ""} {
       error "cts_post.tcl: clock pin of $name is untimed after its connection"
     }
-    puts [format "cts_post: round %d %s clk on %s, %.1f ps at the driver, %.1f um, %.1f ps at the pin, target %.1f ps" \
-      $round $name [$net getName] $arrival $distance $measured $target($name)]
-    if {$distance > 1.0} {
-      set sram_wire_of($name) [expr {max(0.0, ($measured - $arrival) / $distance)}]
+    if {[info exists sram_last($name)] && $sram_added($name) > 0} {
+      set sram_step($name) [expr {min(40.0, max(15.0, ($measured - $sram_last($name)) / $sram_added($name)))}]
     }
-    set next [fca_sram_choice $sram_candidates($name) $sram_reach $sram_wire_of($name) $target($name)]
-    if {[lindex $next 0] ne $net} {
-      set pin [[$block findInst $name] findITerm clk]
-      $pin disconnect
-      $pin connect [lindex $next 0]
-      set chosen($name) $next
-      incr moved
+    set short [expr {$target($name) - $measured}]
+    set count [expr {$round == 1 ? int(floor($short / $sram_step($name))) : int(round($short / $sram_step($name)))}]
+    set count [expr {max(0, $count)}]
+    set sram_last($name) $measured
+    set sram_added($name) $count
+    if {$count} {
+      fca_pad [[$block findInst $name] findITerm clk] [lrepeat $count $sram_buffer]
+      incr padded $count
     }
+    puts [format "cts_post: pad round %d %s clk %.1f ps, target %.1f ps, %.1f ps a buffer, %d buffers" $round $name \
+      $measured $target($name) $sram_step($name) $count]
   }
-  puts "cts_post: round $round moved $moved SRAM clock pins"
-  if {!$moved} {
+  if {!$padded} {
     break
   }
 }
 
-# Long wires to the SRAM clock pins get buffers
-estimate_parasitics -placement
-repair_clock_nets
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 foreach entry $::fca_macro_clocks {

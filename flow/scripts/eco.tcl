@@ -12,6 +12,30 @@ source $::env(FCA_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# A second pass reads the first pass's database with its new extraction and
+# repairs only if setup, hold, slew, capacitance or fanout still fail;
+# otherwise it leaves a mark for the flow and writes nothing.
+set ::eco_pass [expr {[info exists ::env(FCA_ECO_PASS)] ? $::env(FCA_ECO_PASS) : 1}]
+file delete $::env(FCA_ECO_CLEAN_MARK)
+if {$::eco_pass > 1} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(FCA_ECO_SPEF)
+  }
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  puts [format "eco: pass %d reads setup %.1f ps, hold %.1f ps, %d slew, capacitance and fanout violations" \
+    $::eco_pass $setup $hold $electrical]
+  if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+    set mark [open $::env(FCA_ECO_CLEAN_MARK) w]
+    puts $mark [format "setup %.1f ps, hold %.1f ps, 0 electrical violations" $setup $hold]
+    close $mark
+    puts "eco: pass $::eco_pass finds nothing to repair"
+    exit 0
+  }
+}
+
 # Global routing first, so that repair estimates the nets that it adds or
 # changes from their global routes. Without an estimate, repair timed those
 # nets by wire load models (EST-0027): the ECO stage of this flow's first
@@ -156,7 +180,8 @@ puts "eco: [llength $slew_lines] clock pins over 55 ps at the typical corner, $s
 # Registers on port paths must lie within 5% of the period (50 ps at 1 GHz)
 # of their clock's mean arrival at every corner. At the slow corner, give
 # each one that is more than 40 ps early a clock buffer of its own, which
-# delays it by 15 to 25 ps. The scan inputs count in shift mode only, where
+# delays it by 15 to 25 ps, and move each one that is more than 40 ps late
+# up its tree by one buffer. The scan inputs count in shift mode only, where
 # the window is 500 ps, and the resets have no port budget. With scan_en free
 # here, the set is wider than sign-off's, which holds it at 0 in func mode.
 set function_inputs {}
@@ -178,6 +203,7 @@ foreach register $port_registers {
 }
 puts "eco: [dict size $port_clock_pins] port registers"
 set skew_buffers 0
+set ::eco_left_nets {}
 foreach clock [all_clocks] {
   lassign [::clock_arrival::measure $clock] name pins means
   if {![dict exists $means slow]} {
@@ -191,17 +217,54 @@ foreach clock [all_clocks] {
       continue
     }
     set offset [expr {[dict get $corners slow] - $mean}]
-    if {$offset > -0.04 * $period} {
+    if {abs($offset) < 0.04 * $period} {
       continue
     }
     puts [format "eco: port register %s at %+.1f ps from the mean of %s" $pin_name [expr {$offset * 1e12}] $name]
     set clock_pin [get_pins $pin_name]
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $clock_pin]]
-    lassign [$inst getLocation] x y
+    if {$offset < 0} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $clock_pin]]
+      lassign [$inst getLocation] x y
       incr skew_buffers
-    insert_buffer -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin -buffer_cell BUFx2_ASAP7_75t_L \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_skew_buffer_$skew_buffers -net_name eco_skew_net_$skew_buffers
+      insert_buffer -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin -buffer_cell BUFx2_ASAP7_75t_L \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_skew_buffer_$skew_buffers -net_name eco_skew_net_$skew_buffers
+      continue
+    }
+    # A late register moves up one level of its tree, onto the input net of
+    # the buffer that drives it, when that net's arrival at the buffer lies
+    # no further than 3% of the period before the mean
+    set term [sta::sta_to_db_pin $clock_pin]
+    set driver ""
+    foreach other [[$term getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    set input [expr {$driver eq "" ? "NULL" : [$driver findITerm A]}]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      puts "eco: port register $pin_name is late and has no buffer above it to move past"
+      continue
+    }
+    set times [::clock_arrival::at_vertex [lindex [[sta::find_pin "[$driver getName]/A"] vertices] 0] rise]
+    if {![dict exists $times $name slow]} {
+      puts "eco: port register $pin_name is late and the buffer above it is untimed"
+      continue
+    }
+    set upper [dict get $times $name slow]
+    if {$upper < $mean - 0.03 * $period} {
+      puts [format "eco: port register %s stays: the net above its buffer arrives %.1f ps before the mean" \
+        $pin_name [expr {($mean - $upper) * 1e12}]]
+      continue
+    }
+    incr skew_buffers
+    # the net that it leaves is routed again too, or its old wire would
+    # still reach the pin
+    lappend ::eco_left_nets [$term getNet]
+    $term disconnect
+    $term connect [$input getNet]
+    puts [format "eco: port register %s moved onto %s, %.1f ps from the mean" $pin_name [[$input getNet] getName] \
+      [expr {($upper - $mean) * 1e12}]]
   }
 }
 
@@ -213,6 +276,11 @@ report_check_types -max_slew -violators
 # after it. Run clean-route's ECO stopped at +0.04 ps on its own figures,
 # which left nothing for that difference.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+# Setup repair clones and resizes gates without holding their loads' slew:
+# in run full-signoff an OR3 that it cloned drove 29 pins at 333 ps of slew
+# at the slow corner, over the limit of 320. Electrical repair runs again.
+repair_design -slew_margin 0 -cap_margin 0 -verbose
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 repair_timing -hold -hold_margin $::env(FCA_HOLD_MARGIN) \
   -max_buffer_percent $::env(FCA_HOLD_BUFFER_PERCENT) -verbose
 detailed_placement
@@ -264,6 +332,9 @@ dict for {name inst} $reroute {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $::eco_left_nets {
+  dict set touched [$net getName] $net
 }
 puts "eco: [llength $changed] changed cells, [dict size $reroute] with their neighbours, [dict size $touched] nets to route again"
 

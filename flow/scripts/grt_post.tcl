@@ -1,17 +1,28 @@
-# After global routing: electrical repair and hold repair on the global-route
-# parasitics, the latter bounded like the one after the clock tree, then the
-# new cells routed incrementally. The stock setup repair at this stage is
-# skipped (flow.mk): in run first-gds it oscillated between -29 and -47 ps for
-# 75 minutes over 1,250 passes without converging. Setup is repaired by the
-# ECO stage on the routed database with extracted parasitics.
+# After global routing: electrical repair, setup repair and hold repair on
+# the global-route parasitics, then the new cells routed incrementally.
+#
+# Setup is repaired here to FCA_GRT_SETUP_MARGIN ps above zero, over every
+# failing endpoint, with at most FCA_GRT_SETUP_PASSES passes: in run
+# full-signoff this stage left -85.1 ps to the ECO, whose repair on the routed
+# database then stalled 35 ps short of sign-off. The flow's extraction read
+# the same database's worst path about 15 ps worse than global routing did
+# (-100 against -85.1), hence the margin. The stock repair at this stage ran
+# 75 minutes over 1,250 passes without converging in run first-gds, on a
+# tree with 130 ps of skew inside a port; the bound keeps a stall short.
+# Detailed routing starts only with setup within FCA_GRT_SETUP_LIMIT ps.
 
 log_cmd global_route -start_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max
+report_tns
 repair_design_helper
+repair_timing -setup -setup_margin $::env(FCA_GRT_SETUP_MARGIN) -repair_tns 100 \
+  -max_passes $::env(FCA_GRT_SETUP_PASSES) -verbose
+report_worst_slack -max
+report_tns
 report_worst_slack -min
 set before [llength [get_cells *]]
-repair_timing -hold -hold_margin $::env(FCA_HOLD_MARGIN) \
+repair_timing -hold -hold_margin $::env(FCA_HOLD_MARGIN) -setup_margin $::env(FCA_GRT_SETUP_MARGIN) \
   -max_buffer_percent $::env(FCA_HOLD_BUFFER_PERCENT) -verbose
 puts "grt_post: hold repair added [expr {[llength [get_cells *]] - $before}] cells"
 log_cmd detailed_placement
@@ -22,5 +33,13 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout}
 write_guides $::env(RESULTS_DIR)/route.guide
+
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "grt_post: setup worst slack %.1f ps at global route, limit %.1f ps" $worst $::env(FCA_GRT_SETUP_LIMIT)]
+if {$worst < $::env(FCA_GRT_SETUP_LIMIT)} {
+  error "grt_post.tcl: setup at global route ([format %.1f $worst] ps) is outside FCA_GRT_SETUP_LIMIT; detailed routing does not start"
+}
