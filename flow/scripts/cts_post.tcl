@@ -55,6 +55,8 @@ proc fca_branch_means {} {
 
 # Each subtree of one gate's registers is padded to its clock's latest
 # mean (cts_balance.tcl), in place of the tree builder's own padding
+# Long clock wires get their buffers before the padding measures the tree
+repair_clock_nets
 source [file join [file dirname [info script]] cts_balance.tcl]
 fca_balance_tree
 estimate_parasitics -placement
@@ -76,9 +78,10 @@ proc fca_tree_nets {net} {
       if {![string match {BUF*} [$master getName]] && ![string match {INV*} [$master getName]]} {
         continue
       }
-      # a pad of cts_balance.tcl is too weak to drive a macro's clock wire:
-      # a BUFx2 pad so chosen clocked an SRAM 270 ps late in a trial
-      if {[string match fca_pad_* [[$term getInst] getName]]} {
+      # not through a pad of cts_balance.tcl, too weak to drive a macro's
+      # clock wire (a BUFx2 pad so chosen clocked an SRAM 270 ps late in a
+      # trial), nor through another macro's own clock buffer
+      if {[string match fca_* [[$term getInst] getName]]} {
         continue
       }
       foreach out [[$term getInst] getITerms] {
@@ -115,7 +118,10 @@ proc fca_pin_arrival {name} {
   return [sta::time_sta_ui [dict get $times clk_sys slow]]
 }
 
-# A net drives the leaf level when one of its loads is no tree buffer
+# A net drives the leaf level when none of its loads is a tree builder's
+# buffer. Counting any pad as a leaf took the first level below a root gate,
+# which a split head's pad loads, and two macros' wires of 78 and 114 um
+# there moved port 0's branch 34 ps in a trial.
 proc fca_leaf_level {net} {
   foreach term [$net getITerms] {
     if {![$term isInputSignal]} {
@@ -123,11 +129,11 @@ proc fca_leaf_level {net} {
     }
     set inst [$term getInst]
     set master [[$inst getMaster] getName]
-    if {[string match fca_pad_* [$inst getName]] || (![string match BUF* $master] && ![string match INV* $master])} {
-      return 1
+    if {![string match fca_* [$inst getName]] && ([string match BUF* $master] || [string match INV* $master])} {
+      return 0
     }
   }
-  return 0
+  return 1
 }
 
 set sram_index 0
