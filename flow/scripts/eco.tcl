@@ -260,11 +260,33 @@ foreach clock [all_clocks] {
     incr skew_buffers
     # the net that it leaves is routed again too, or its old wire would
     # still reach the pin
-    lappend ::eco_left_nets [$term getNet]
+    lappend ::eco_left_nets [[$term getNet] getName]
     $term disconnect
     $term connect [$input getNet]
     puts [format "eco: port register %s moved onto %s, %.1f ps from the mean" $pin_name [[$input getNet] getName] \
       [expr {($upper - $mean) * 1e12}]]
+  }
+}
+
+# A clock slew buffer whose every register moved up past it drives nothing
+# and goes: in a trial on run full-signoff's database, two such buffers
+# stopped the router with DRT-0222 (an output pin without a guide)
+foreach inst [$block getInsts] {
+  if {![string match eco_slew_buffer_* [$inst getName]]} {
+    continue
+  }
+  set out [[$inst findITerm Y] getNet]
+  if {$out ne "NULL" && [llength [$out getITerms]] > 1} {
+    continue
+  }
+  puts "eco: [$inst getName] drives nothing after the skew step and is removed"
+  set in [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  if {$out ne "NULL"} {
+    odb::dbNet_destroy $out
+  }
+  if {$in ne "NULL"} {
+    lappend ::eco_left_nets [$in getName]
   }
 }
 
@@ -333,10 +355,28 @@ dict for {name inst} $reroute {
     }
   }
 }
-foreach net $::eco_left_nets {
-  dict set touched [$net getName] $net
+foreach name $::eco_left_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
 }
 puts "eco: [llength $changed] changed cells, [dict size $reroute] with their neighbours, [dict size $touched] nets to route again"
+
+# A trial of the edits alone (FCA_ECO_EDITS_ONLY=1) stops here, after
+# listing any touched net that has a driver and no load, which the router
+# refuses (DRT-0222)
+if {[info exists ::env(FCA_ECO_EDITS_ONLY)] && $::env(FCA_ECO_EDITS_ONLY)} {
+  set dangling 0
+  dict for {name net} $touched {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      puts "eco: touched net $name has [llength [$net getITerms]] pins"
+      incr dangling
+    }
+  }
+  puts "eco: edits only, $dangling touched nets without a load"
+  exit 0
+}
 
 # Routing. On DRT-1231 the named pin's net, and on DRT-0206 each broken
 # net, loses its wires too, and the router runs again.
