@@ -434,7 +434,7 @@ latest subtree, and the target                                                  
 
 Without padding, the registers of one clock would spread over 190 to 570 ps, since a gate that drives a single
 register is 100 ps earlier than one that drives 300, and the free-running registers skip both gates. The tree
-builder's own padding had put 339 delay buffers in chains of up to 23 and 1,237 dummy loads into the tree (run
+builder's own padding had put 339 delay buffers in chains of up to 23 and 1,289 dummy loads into the tree (run
 ``full-signoff``), and still clocked the leaf gates of one port 70 ps apart: the launch register of the tag write
 row path was clocked 130 ps after its capture register. The flow therefore pads by measurement:
 

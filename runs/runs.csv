@@ -24,3 +24,5 @@ date,run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-22,clean-route,2026-12-22-clean-route.rst,6_final,-87.2,-26050,-21.9,0,0,16441,"RTL 6d613d1, flow 726ffe5, from an empty build folder, 8 threads throughout (1 h 40 min to GDS); detailed routing 0 violations after 6 iterations; signoff on the base variant, recorded; the ECO stage failed three times (DRT-1231, a script error, DRT-0206)"
 2026-12-22,full-signoff,2026-12-22-full-signoff.rst,eco/6_final,-89.5,-15350,2.0,0,0,16249.8,"RTL e45f6de, flow 2a504ff, ECO 00e4f70; one make signoff from an empty build folder to GDS, hand-off views and every check (3 h 01 min, 8 threads); the ECO left its 160 new nets unrouted and timed changed nets by wire load models; power targets met"
 2026-12-22,full-signoff-eco2,2026-12-22-full-signoff.rst,eco/6_final,-35.4,-2895,4.6,0,0,16259.7,"second ECO (commit 70b3e3d) on the routed database of run full-signoff, changed nets estimated from global routes; no open net; sign-off from commit 6322464, recorded"
+2026-12-23,cts-pad,2026-12-23-clock-budget.rst,4_cts,-2.2,-29,-4.7,,,,"trial of the padded clock tree on run full-signoff's placement, 4 threads, in a scratch folder; SRAM hookup on the first level below port 0's root gate (fixed in 6a5b25f); 2,494 hold cells"
+2026-12-23,clock-budget-route,2026-12-23-clock-budget.rst,6_final,-11.4,-180,-12.1,0,0,,"flow of commit 6a5b25f from an empty build folder, 8 threads; tree stage setup -5.2 ps after repair, 1,895 hold cells; global route +16.7 ps setup after repair, 194 hold cells, no overflow; detailed route 0 violations (49 min); figures from the final report's extraction before the ECO"
