@@ -23,8 +23,23 @@ if {$::eco_pass > 1} {
   }
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-    + [sta::max_fanout_violation_count]}]
+  # The violators come from the report: sta::max_fanout_violation_count
+  # crashed here (signal 11 in sta::CheckFanouts::check) in run
+  # clock-budget. A line of the report that is neither a header nor a
+  # violator stops the pass.
+  set report_file $::env(REPORTS_DIR)/eco_pass${::eco_pass}_electrical.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_file
+  set electrical 0
+  set report [open $report_file]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {\(VIOLATED\)} $line]} {
+      incr electrical
+    } elseif {[string trim $line] ne "" && ![regexp {^(max |Pin |Net |-+$|\s+Limit|\s+Required)} [string trim $line]]} {
+      close $report
+      error "eco.tcl: unparsed line in $report_file: $line"
+    }
+  }
+  close $report
   puts [format "eco: pass %d reads setup %.1f ps, hold %.1f ps, %d slew, capacitance and fanout violations" \
     $::eco_pass $setup $hold $electrical]
   if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
