@@ -14,7 +14,7 @@ export MIN_CLK_ROUTING_LAYER  = M4
 # below it. Its padding put 339 delay buffers in chains of up to 23 and left
 # registers of one port 70 ps apart by their gates alone (run full-signoff);
 # cts_balance.tcl pads each gate's subtrees to a measured target instead.
-# -dont_use_dummy_load: the builder's 1,237 dummy loads balanced each tree
+# -dont_use_dummy_load: the builder's 1,289 dummy loads balanced each tree
 # within itself; without them the registers below one gate spread no more
 # (in a trial on run full-signoff's placement, 329 of 357 such groups within
 # 10 ps against 333 with them), and the padding handles what a measurement
@@ -54,7 +54,10 @@ export TNS_END_PERCENT    = 10
 # margin and pass bound of that repair, and the worst setup slack in ps with
 # which detailed routing may start (grt_post.tcl gives the reasons).
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_post.tcl
-export FCA_GRT_SETUP_MARGIN  = 20
+# A margin of 20 ps left -11.4 ps after extraction in run clock-budget, whose
+# extraction read its 100 worst endpoints 21.8 ps worse on average and up to
+# 39.8 ps worse than global routing did; 40 ps covers them all.
+export FCA_GRT_SETUP_MARGIN  = 40
 export FCA_GRT_SETUP_PASSES  = 300
 export FCA_GRT_SETUP_LIMIT  ?= -25
 

@@ -107,7 +107,8 @@ Global route
 No overflow (M2 43.7%, M3 47.3%, 972,441 um). Setup read -68.8 ps (TNS -20.3 ns) on the global routes before
 repair, against -85.1 ps after run ``full-signoff``'s hold repair at this stage. The setup repair over every
 failing endpoint reached +20.1 ps; it spent most of its passes on the tag write row (``w_row``) at -23 to -17 ps
-before it cleared them. Hold repair then added 194 cells, and setup stood at +16.7 ps, hold at +5.0 ps, TNS 0.
+before it cleared them. Its iteration counter passed 1,260, although ``-max_passes`` was 300, so that option does
+not bound this repair as ``grt_post.tcl`` had assumed. Hold repair then added 194 cells, and setup stood at +16.7 ps, hold at +5.0 ps, TNS 0.
 ``grt_post.tcl`` took 19 min::
 
    worst slack max -68.79
@@ -133,3 +134,68 @@ but on its own 100 worst endpoints 21.8 ps worse on average and up to 39.8 ps wo
 -11.4 ps where global routing read +8.7 ps. The 20 ps margin of the setup repair at global route, set from run
 ``full-signoff``'s single worst path (15 ps), is thus 10 to 20 ps short on the paths that decide; a margin of
 40 ps covers every one of these 100.
+
+ECO
+---
+
+The ECO's first pass read setup -11.4 ps (TNS -180 ps) and hold -12.1 ps from the final report's extraction, put
+one clock slew buffer on 15 pins over 55 ps at the typical corner, found no port register more than 40 ps from its
+clock's mean, repaired setup to +10.1 ps on its own estimate (113 failing endpoints), found no slew, capacitance or
+fanout violation after it, and added 122 hold buffers (hold +5.0 ps): 631 changed cells, 2,503 nets to route again.
+
+Its routing is where this run failed. The first attempt stopped in the router's first iteration with ``DRT-1231``
+on ``u_port1.u_pipe.twb_row[177]``'s scan enable pin, the case the script routes again with that net added; the
+first attempt's iteration had already reported 1,584 violations at 30%. The second attempt ended its 40 iterations
+with those same 1,584 (735 shorts, 643 end-of-line keep-outs, 102 spacing, 104 more; 45:35 elapsed, 42.1 GB peak),
+which it stopped working on from its sixth iteration, each later iteration taking no time. So the aborted attempt
+left wiring in the database that the retry does not rip up. The ECO's database therefore has 1,584 router markers
+(the picture above draws them) and is not clean; run ``full-signoff``'s ECO, which needed no retry, ended with 0.
+
+.. image:: 2026-12-23-clock-budget.png
+
+On that database with its extraction, setup reads +2.2 ps and hold +1.3 ps at the flow's corners, with no slew,
+capacitance or fanout violator (``report_check_types``). The second pass then crashed in its check
+(``sta::max_fanout_violation_count``, signal 11 in ``sta::CheckFanouts::check``), which stopped ``make signoff``
+before the hand-off views and sign-off. Commit e1da02b counts the violators from the report instead.
+
+Sign-off's timing on the ECO layout (no sign-off)
+-------------------------------------------------
+
+Since ``make signoff`` stopped, ``signoff run signoff/sabie_fca.toml --only slack,clocks,electrical -j 12`` ran on
+the ECO's database from the checkout at commit e1da02b, with its own output folder. With ``--only`` the run is no
+sign-off, and the layout it read has the 1,584 router markers above, so these figures show what the padded tree and
+the repair at global route give, not a closed design::
+
+   FAIL  electrical   13 of 14 items passed, 219 s
+           fail pending/*: nothing fails under the pending row sabie_fca:electrical: remove the row
+   FAIL  slack        36 of 37 items passed, 221 s
+           fail pending/*: nothing fails under the pending row sabie_fca:slack: remove the row
+
+Worst slack in the check's reports (ns):
+
+=======  ============  ===========
+Mode     Corner        Setup, hold
+=======  ============  ===========
+func     SS            +0.0022, +0.0008
+func     TT            +0.1847, +0.0058
+func     FF            +0.2750, +0.0013
+shift    SS            +1.2867, +0.0008
+shift    TT            +2.7740, +0.0058
+shift    FF            +3.4617, +0.0013
+=======  ============  ===========
+
+The worst slew at the slow corner is 295.9 ps on ``_140595_/B`` (limit 320 ps). Run ``full-signoff`` read setup
+-35.4 ps at SS and slew 333.4 ps on the same checks. The only failures are the stale pending rows, which stay in
+``signoff/pending`` until a clean layout passes them.
+
+What follows
+------------
+
+* The ECO's routing retry must start from wiring that the aborted attempt did not touch (for example the database
+  written before the first attempt), or rip up every net that the aborted attempt's markers name; until then a
+  retry can leave markers that no later iteration works on.
+* The setup margin at global route is raised to 40 ps (``flow/backend.mk``) from the measurement above; no run has
+  used it yet.
+* Hold at sign-off is +0.8 ps at the slow corner and +1.3 ps at the fast one on this layout, inside the 4 to 6 ps
+  that flat timing at the top takes from a block ("signoff help closing").
+* Port skew (the ``clocks`` check) on this layout: see the row in ``runs/runs.csv``.

@@ -4,11 +4,14 @@
 # Setup is repaired here to FCA_GRT_SETUP_MARGIN ps above zero, over every
 # failing endpoint, with at most FCA_GRT_SETUP_PASSES passes: in run
 # full-signoff this stage left -85.1 ps to the ECO, whose repair on the routed
-# database then stalled 35 ps short of sign-off. The flow's extraction read
-# the same database's worst path about 15 ps worse than global routing did
-# (-100 against -85.1), hence the margin. The stock repair at this stage ran
+# database then stalled 35 ps short of sign-off. The margin comes from run
+# clock-budget, whose extraction read the 100 worst endpoints up to 39.8 ps
+# worse than global routing did (backend.mk). The stock repair at this stage ran
 # 75 minutes over 1,250 passes without converging in run first-gds, on a
-# tree with 130 ps of skew inside a port; the bound keeps a stall short.
+# tree with 130 ps of skew inside a port. The pass bound was meant to keep a
+# stall short, but in run clock-budget the repair's iteration count passed
+# 1,260 with the bound at 300, so it bounds less than its name says; that
+# repair ended at +20.1 ps after 19 minutes.
 # Detailed routing starts only with setup within FCA_GRT_SETUP_LIMIT ps.
 
 log_cmd global_route -start_incremental

@@ -48,10 +48,22 @@ Open, each listed in `signoff/pending` with its figure:
 * electrical: slew 333.4 ps at the slow corner (limit 320 ps) on 29 loads of a gate that the ECO's setup repair
   cloned, since the ECO runs no slew repair after it;
 * clocks: port skew 72.6 ps at the slow corner (limit 50 ps) on 5 late free-running mesh credit and valid
-  registers, two of the ECO's clock slew buffers among them.
+  registers, two of the ECO's clock slew buffers among them;
+* the ECO's routing retry after `DRT-1231` can leave wiring of the aborted attempt that no later iteration works
+  on (1,584 router markers in run `clock-budget`).
 
 In that sign-off, routing, LVS and parasitics failed only on the pending rows of the first ECO's open nets, since
 those checks pass now; the rows are gone from `signoff/pending`.
+
+Run `clock-budget` (`runs/2026-12-23-clock-budget.rst`) is a `make signoff` from an empty build folder with the
+flow of commit 6a5b25f: the clock tree is padded by measurement to one target a clock (`flow/scripts/cts_balance.tcl`,
+budget in `doc/plan.rst`), and setup is repaired at global route. It met setup at global route (+16.7 ps, no
+overflow) and routed clean, and read -11.4 ps setup after extraction, against -100.6 ps in run `full-signoff`. Its
+ECO (commit 5d505b6) then left 1,584 router markers after a retried routing attempt, and its second pass crashed
+(fixed in commit e1da02b), so `make signoff` stopped before the hand-off views and the full sign-off. On that ECO
+layout `signoff run --only slack,clocks,electrical` passed every setup, hold and electrical item; since the layout
+is not routed clean, these are no sign-off, and `signoff/pending` and the table below stay those of run
+`full-signoff`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
