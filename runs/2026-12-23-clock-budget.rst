@@ -198,4 +198,6 @@ What follows
   used it yet.
 * Hold at sign-off is +0.8 ps at the slow corner and +1.3 ps at the fast one on this layout, inside the 4 to 6 ps
   that flat timing at the top takes from a block ("signoff help closing").
-* Port skew (the ``clocks`` check) on this layout: see the row in ``runs/runs.csv``.
+* Port skew: the ``clocks`` check of that ``--only`` run had not finished 30 minutes in, when this record was
+  written, so this layout has no port skew figure; the ECO's skew step found no port register more than 40 ps from
+  its clock's mean at the slow corner (its own measurement, not sign-off's).

@@ -61,7 +61,8 @@ budget in `doc/plan.rst`), and setup is repaired at global route. It met setup a
 overflow) and routed clean, and read -11.4 ps setup after extraction, against -100.6 ps in run `full-signoff`. Its
 ECO (commit 5d505b6) then left 1,584 router markers after a retried routing attempt, and its second pass crashed
 (fixed in commit e1da02b), so `make signoff` stopped before the hand-off views and the full sign-off. On that ECO
-layout `signoff run --only slack,clocks,electrical` passed every setup, hold and electrical item; since the layout
+layout `signoff run --only slack,clocks,electrical` passed every setup, hold and electrical item (setup +2.2 ps
+and hold +0.8 ps at the slow corner; its port skew check had not finished when the record was written); since the layout
 is not routed clean, these are no sign-off, and `signoff/pending` and the table below stay those of run
 `full-signoff`.
 
