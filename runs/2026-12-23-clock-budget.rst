@@ -198,6 +198,11 @@ What follows
   used it yet.
 * Hold at sign-off is +0.8 ps at the slow corner and +1.3 ps at the fast one on this layout, inside the 4 to 6 ps
   that flat timing at the top takes from a block ("signoff help closing").
-* Port skew: the ``clocks`` check of that ``--only`` run had not finished 30 minutes in, when this record was
-  written, so this layout has no port skew figure; the ECO's skew step found no port register more than 40 ps from
-  its clock's mean at the slow corner (its own measurement, not sign-off's).
+* Port skew and clock slew: the ``clocks`` check of that ``--only`` run ended after 34 minutes and passed every
+  item but the stale pending row: port skew of ``clk_sys`` 31.1 ps at SS, 24.1 ps at TT and 20.6 ps at FF (limit
+  50 ps; 72.6 ps in run ``full-signoff``), 0 of 606 port registers over; clock slew 53.6 ps at TT (limit 60 ps);
+  mean ``clk_sys`` latency 545.2 ps at SS (605.9 ps in run ``full-signoff``)::
+
+     FAIL  clocks       22 of 23 items passed, 2020 s
+             fail pending/*: nothing fails under the pending row sabie_fca:clocks: remove the row
+     figures: period_ns=1 setup_slack_ns=0.002219 hold_slack_ns=0.000792

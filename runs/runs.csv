@@ -26,4 +26,4 @@ date,run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-22,full-signoff-eco2,2026-12-22-full-signoff.rst,eco/6_final,-35.4,-2895,4.6,0,0,16259.7,"second ECO (commit 70b3e3d) on the routed database of run full-signoff, changed nets estimated from global routes; no open net; sign-off from commit 6322464, recorded"
 2026-12-23,cts-pad,2026-12-23-clock-budget.rst,4_cts,-2.2,-29,-4.7,,,,"trial of the padded clock tree on run full-signoff's placement, 4 threads, in a scratch folder; SRAM hookup on the first level below port 0's root gate (fixed in 6a5b25f); 2,494 hold cells"
 2026-12-23,clock-budget-route,2026-12-23-clock-budget.rst,6_final,-11.4,-180,-12.1,0,0,,"flow of commit 6a5b25f from an empty build folder, 8 threads; tree stage setup -5.2 ps after repair, 1,895 hold cells; global route +16.7 ps setup after repair, 194 hold cells, no overflow; detailed route 0 violations (49 min); figures from the final report's extraction before the ECO"
-2026-12-23,clock-budget-eco,2026-12-23-clock-budget.rst,eco/6_final,2.2,0,0.8,0,1584,,"ECO of commit 5d505b6 on run clock-budget-route: setup +10.1 ps on its own estimate, 122 hold buffers; its routing retry after DRT-1231 ended with 1,584 router markers; second pass crashed (fixed in e1da02b); figures from signoff --only slack,clocks,electrical (no sign-off): setup +2.2 ps SS, hold +0.8 ps SS and +1.3 ps FF, slew 295.9 ps"
+2026-12-23,clock-budget-eco,2026-12-23-clock-budget.rst,eco/6_final,2.2,0,0.8,0,1584,,"ECO of commit 5d505b6 on run clock-budget-route: setup +10.1 ps on its own estimate, 122 hold buffers; its routing retry after DRT-1231 ended with 1,584 router markers; second pass crashed (fixed in e1da02b); figures from signoff --only slack,clocks,electrical (no sign-off): setup +2.2 ps SS, hold +0.8 ps SS and +1.3 ps FF, slew 295.9 ps; port skew 31.1 ps SS, clock slew 53.6 ps TT"

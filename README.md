@@ -62,7 +62,7 @@ overflow) and routed clean, and read -11.4 ps setup after extraction, against -1
 ECO (commit 5d505b6) then left 1,584 router markers after a retried routing attempt, and its second pass crashed
 (fixed in commit e1da02b), so `make signoff` stopped before the hand-off views and the full sign-off. On that ECO
 layout `signoff run --only slack,clocks,electrical` passed every setup, hold and electrical item (setup +2.2 ps
-and hold +0.8 ps at the slow corner; its port skew check had not finished when the record was written); since the layout
+and hold +0.8 ps at the slow corner) and every clock item (port skew 31.1 ps at the slow corner, clock slew 53.6 ps); since the layout
 is not routed clean, these are no sign-off, and `signoff/pending` and the table below stay those of run
 `full-signoff`.
 
