@@ -98,8 +98,20 @@ flow-gds: flow-finish
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/sabie_fca/eco
 flow-eco: flow-finish
 	$(STAGE) --name eco --after $(FLOW_STAMPS)/finish.sha --inputs $(FLOW_BACKEND) flow/scripts/eco.tcl \
+	  flow/scripts/eco_route.tcl flow/scripts/eco_clock_slew.tcl \
 	  --outputs $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds -- \
 	  $(MAKE) --no-print-directory -f $(FCA_ROOT)/flow/flow.mk flow-eco-run
+
+# The ECO's routing: each attempt a session of its own from the edited
+# database, up to four, a new one only when the last left a retry mark
+# (eco_route.tcl). $(1) is the pass.
+eco_route = for attempt in 1 2 3 4; do \
+	  FCA_ECO_EDITS=$(ECO_RESULTS)/eco_edits_pass$(1).odb FCA_ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+	    FCA_ECO_RETRY=$(ECO_RESULTS)/eco_route_retry \
+	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FCA_ROOT)/flow/scripts/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=eco_route_pass$(1)_$$attempt && break; \
+	  test -f $(ECO_RESULTS)/eco_route_retry && test $$attempt -lt 4 || exit 1; \
+	done
 
 # The second pass repairs again from the first pass's own extraction when a
 # class still fails, and otherwise leaves eco_pass2_clean and no change.
@@ -107,14 +119,18 @@ flow-eco-run:
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	FCA_ECO_INPUT=$(FLOW_RESULTS)/6_final.odb FCA_ECO_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  FCA_ECO_EDITS=$(ECO_RESULTS)/eco_edits_pass1.odb \
 	  FCA_ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb FCA_ECO_PASS=1 FCA_ECO_CLEAN_MARK=$(ECO_RESULTS)/eco_pass1_clean \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FCA_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(call eco_route,1)
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_pass1.odb
 	cp $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_pass1.spef
 	FCA_ECO_INPUT=$(ECO_RESULTS)/6_pass1.odb FCA_ECO_SPEF=$(ECO_RESULTS)/6_pass1.spef \
+	  FCA_ECO_EDITS=$(ECO_RESULTS)/eco_edits_pass2.odb \
 	  FCA_ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb FCA_ECO_PASS=2 FCA_ECO_CLEAN_MARK=$(ECO_RESULTS)/eco_pass2_clean \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FCA_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_pass2
+	test -f $(ECO_RESULTS)/eco_pass2_clean || { $(call eco_route,2); }
 	test -f $(ECO_RESULTS)/eco_pass2_clean || $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # Hand-off views in build/handoff: GDS, abstract LEF, netlist, SPEF, SDC and

@@ -1,7 +1,8 @@
 # Timing ECO on the routed block: repair against extracted parasitics at both
-# corners, then legalize and route only what changed. The result is written
-# as the eco variant's 6_1_fill.odb, from which the flow's final report and
-# GDS steps run as usual.
+# corners, then legalize, and write the edited database with the changed
+# nets unrouted (FCA_ECO_EDITS). eco_route.tcl routes it in sessions of its
+# own and writes the eco variant's 6_1_fill.odb, from which the flow's final
+# report and GDS steps run as usual.
 set ::eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -393,51 +394,22 @@ if {[info exists ::env(FCA_ECO_EDITS_ONLY)] && $::env(FCA_ECO_EDITS_ONLY)} {
   exit 0
 }
 
-# Routing. On DRT-1231 the named pin's net, and on DRT-0206 each broken
-# net, loses its wires too, and the router runs again.
-set route_log $::env(REPORTS_DIR)/eco_route.log
-for {set attempt 1} {[dict size $touched]} {incr attempt} {
-  global_route -start_incremental
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  # tee takes the command as a list and substitutes nothing in it
-  set route_command [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-  if {![catch {tee -file $route_log $route_command} message]} {
-    break
-  }
-  set log_file [open $route_log]
-  set text [read $log_file]
-  close $log_file
-  set nets {}
-  if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco.tcl: DRT-1231 names $pin_name, which is not a connected pin"
-    }
-    lappend nets [$iterm getNet]
-  }
-  foreach {line net_name} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} {
-      error "eco.tcl: DRT-0206 names $net_name, which is not a net"
-    }
-    lappend nets $net
-  }
-  if {$attempt >= 4 || ![llength $nets]} {
-    error "eco.tcl: detailed routing failed on attempt $attempt: $message"
-  }
-  puts "eco: attempt $attempt stopped ($message), routing [llength $nets] more nets again"
-  foreach net $nets {
-    dict set touched [$net getName] $net
+# Routing runs in sessions of their own (eco_route.tcl), from the database
+# written here: with the touched nets' wires destroyed and their global
+# routes saved as guides. In run clock-budget the router stopped with
+# DRT-1231 and its second attempt in the same session started from the
+# aborted attempt's state: 30,563 violations in its first iteration, then
+# 1,584 markers that no later iteration touched. A new session starts from
+# this database each time.
+global_route -start_incremental
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_db $::env(FCA_ECO_OUTPUT)
+global_route -end_incremental
+write_db $::env(FCA_ECO_EDITS)
 write_sdc -no_timestamp [file rootname $::env(FCA_ECO_OUTPUT)].sdc
+# nets that a failed routing attempt adds; none yet
+close [open $::env(FCA_ECO_EDITS).nets w]
