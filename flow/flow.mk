@@ -102,16 +102,11 @@ flow-eco: flow-finish
 	  --outputs $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds -- \
 	  $(MAKE) --no-print-directory -f $(FCA_ROOT)/flow/flow.mk flow-eco-run
 
-# The ECO's routing: each attempt a session of its own from the edited
-# database, up to four, a new one only when the last left a retry mark
-# (eco_route.tcl). $(1) is the pass.
-eco_route = for attempt in 1 2 3 4; do \
-	  FCA_ECO_EDITS=$(ECO_RESULTS)/eco_edits_pass$(1).odb FCA_ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
-	    FCA_ECO_RETRY=$(ECO_RESULTS)/eco_route_retry \
-	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FCA_ROOT)/flow/scripts/eco_route.tcl \
-	    RUN_LOG_NAME_STEM=eco_route_pass$(1)_$$attempt && break; \
-	  test -f $(ECO_RESULTS)/eco_route_retry && test $$attempt -lt 4 || exit 1; \
-	done
+# The ECO's routing, a session of its own from the edited database. $(1) is
+# the pass.
+eco_route = FCA_ECO_EDITS=$(ECO_RESULTS)/eco_edits_pass$(1).odb FCA_ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+	  $(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FCA_ROOT)/flow/scripts/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=eco_route_pass$(1)
 
 # The second pass repairs again from the first pass's own extraction when a
 # class still fails, and otherwise leaves eco_pass2_clean and no change.

@@ -1,8 +1,8 @@
 # Timing ECO on the routed block: repair against extracted parasitics at both
 # corners, then legalize, and write the edited database with the changed
-# nets unrouted (FCA_ECO_EDITS). eco_route.tcl routes it in sessions of its
-# own and writes the eco variant's 6_1_fill.odb, from which the flow's final
-# report and GDS steps run as usual.
+# nets' global routes as guides (FCA_ECO_EDITS), which eco_route.tcl routes
+# into the eco variant's 6_1_fill.odb. The flow's final report and GDS steps
+# then run on it as usual.
 set ::eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -394,13 +394,8 @@ if {[info exists ::env(FCA_ECO_EDITS_ONLY)] && $::env(FCA_ECO_EDITS_ONLY)} {
   exit 0
 }
 
-# Routing runs in sessions of their own (eco_route.tcl), from the database
-# written here: with the touched nets' wires destroyed and their global
-# routes saved as guides. In run clock-budget the router stopped with
-# DRT-1231 and its second attempt in the same session started from the
-# aborted attempt's state: 30,563 violations in its first iteration, then
-# 1,584 markers that no later iteration touched. A new session starts from
-# this database each time.
+# Routing runs in a session of its own (eco_route.tcl), from the database
+# written here with the touched nets' global routes saved as their guides
 global_route -start_incremental
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -411,5 +406,3 @@ dict for {name net} $touched {
 global_route -end_incremental
 write_db $::env(FCA_ECO_EDITS)
 write_sdc -no_timestamp [file rootname $::env(FCA_ECO_OUTPUT)].sdc
-# nets that a failed routing attempt adds; none yet
-close [open $::env(FCA_ECO_EDITS).nets w]
