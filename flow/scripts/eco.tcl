@@ -309,11 +309,12 @@ foreach inst [$block getInsts] {
 # Slew and capacitance, then setup and hold
 repair_design -slew_margin 0 -cap_margin 0 -verbose
 report_check_types -max_slew -violators
-# Setup is repaired to 10 ps above zero: the ECO times its own new and
-# changed nets from placement estimates, and those nets are routed again
-# after it. Run clean-route's ECO stopped at +0.04 ps on its own figures,
-# which left nothing for that difference.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+# Setup is repaired to 40 ps above zero. A net that repair edits loses its
+# extracted parasitics and is timed from its global route, and global routes
+# read the 100 worst endpoints of run clock-budget up to 39.8 ps better than
+# extraction. With 10 ps, the first ECO of run eco-reroute took the tag write
+# row from -17.8 to +21.1 ps by one pin swap on those figures.
+repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
 # Setup repair clones and resizes gates without holding their loads' slew:
 # in run full-signoff an OR3 that it cloned drove 29 pins at 333 ps of slew
 # at the slow corner, over the limit of 320. Electrical repair runs again.
