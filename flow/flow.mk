@@ -128,19 +128,51 @@ flow-eco-run:
 	test -f $(ECO_RESULTS)/eco_pass2_clean || { $(call eco_route,2); }
 	test -f $(ECO_RESULTS)/eco_pass2_clean || $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
-# Hand-off views in build/handoff: GDS, abstract LEF, netlist, SPEF, SDC and
-# a Liberty model for each corner, each corner in a session of its own
-HANDOFF = $(FCA_ROOT)/build/handoff
+# Hand-off views in build/handoff from the ECO's final database: GDS, abstract
+# LEF, netlists, SPEF, SDC of each mode, a Liberty model of each corner, power
+# under the bench's runs and a manifest, then their readback.
+# flow-handoff-run and flow-handoff-check have no prerequisites, so that they
+# also run on a copied database.
+HANDOFF ?= $(FCA_ROOT)/build/handoff
+HANDOFF_RUN ?= unnamed
+HANDOFF_WORK = $(FLOW_WORK)/objects/asap7/sabie_fca/eco/handoff
+# The replay builds of the power runs stay between hand-offs
+HANDOFF_POWER_WORK = $(FLOW_WORK)/objects/asap7/sabie_fca/eco/handoff_power
+HANDOFF_CORNERS = slow fast typical
+HANDOFF_SCRIPTS = $(FCA_ROOT)/flow/scripts
+HANDOFF_ENV = FCA_HANDOFF_DIR=$(HANDOFF) FCA_HANDOFF_WORK=$(HANDOFF_WORK) FCA_SPEF=$(ECO_RESULTS)/6_final.spef
+
+.PHONY: flow-handoff-run flow-handoff-check
+
 flow-handoff: flow-eco
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	for corner in slow fast; do \
-	  FCA_HANDOFF_CORNER=$$corner FCA_HANDOFF_DIR=$(HANDOFF) FCA_SPEF=$(ECO_RESULTS)/6_final.spef \
-	    $(ORFS) FLOW_VARIANT=eco CORNERS=$$corner run RUN_SCRIPT=$(FCA_ROOT)/flow/scripts/handoff.tcl \
-	    RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
+	$(MAKE) --no-print-directory -f $(FCA_ROOT)/flow/flow.mk flow-handoff-run flow-handoff-check
+
+# The typical corner is none of the flow's CORNERS, so its libraries are
+# named here
+flow-handoff-run:
+	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	for corner in $(HANDOFF_CORNERS); do \
+	  FCA_HANDOFF_CORNER=$$corner $(HANDOFF_ENV) $(ORFS) FLOW_VARIANT=eco CORNERS=$$corner \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run \
+	    RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
+	done
+	$(HANDOFF_ENV) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_views.tcl \
+	  RUN_LOG_NAME_STEM=handoff_views
+	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/handoff_lef.py $(HANDOFF_WORK)/sabie_fca_abstract.lef $(HANDOFF)/sabie_fca.lef
+	for mode in func shift; do \
+	  FCA_HANDOFF_MODE=$$mode $(HANDOFF_ENV) $(ORFS) FLOW_VARIANT=eco run \
+	    RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode || exit 1; \
 	done
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/sabie_fca.gds
 	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/sabie_fca.spef
-	cp $(FCA_ROOT)/flow/sdc/func.sdc $(FCA_ROOT)/flow/sdc/shift.sdc $(HANDOFF)/
+	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/handoff_power.py --odb $(ECO_RESULTS)/6_final.odb --work $(HANDOFF_POWER_WORK) \
+	  --threads $(FLOW_THREADS) --out $(HANDOFF)/sabie_fca_power.rpt
+	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/handoff_manifest.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) \
+	  --results $(ECO_RESULTS) --run $(HANDOFF_RUN) --rcx-rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+flow-handoff-check:
+	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/handoff_check.py --handoff $(HANDOFF) --work $(HANDOFF_WORK)/check \
+	  --threads $(FLOW_THREADS)
 
 # Static IR of the grid at the first floorplan; cell power is an estimate
 FCA_CELL_POWER_MW ?= 25

@@ -42,7 +42,7 @@ check-power-ratio:
 # Each check once on a bad input. Exit code 1 is a measured FAIL. Exit code 2
 # means that the check could not run, which does not count.
 FAULT_TARGETS = fault-slvt-share fault-gated-share fault-macro-enables fault-four-state fault-scan-flush \
-                fault-power-ratio fault-checks-summary
+                fault-power-ratio fault-checks-summary fault-handoff-check
 
 checks_expect_fail = status=0; $(1) || status=$$?; \
   if [ $$status -ne 1 ]; then echo "expected a measured FAIL, got exit code $$status"; exit 1; fi
@@ -77,3 +77,15 @@ fault-power-ratio:
 
 fault-checks-summary:
 	$(call checks_expect_fail,$(CHECKS_RUN)/checks_summary.py --results tests/faults/summary_unlisted)
+
+# The hand-off readback on a slow model with one setup arc edited. The edited
+# arc must be the one item that fails.
+HANDOFF_FAULT_WORK ?= $(CHECKS_ROOT)/build/checks/faults/handoff_check
+fault-handoff-check:
+	mkdir -p $(HANDOFF_FAULT_WORK)
+	$(call checks_expect_fail,(cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) flow/scripts/handoff_check.py \
+	  --handoff $(HANDOFF) --work $(HANDOFF_FAULT_WORK) --corners slow \
+	  --edit sabie_fca_slow.lib=tests/faults/handoff_setup_arc.sed > $(HANDOFF_FAULT_WORK)/check.out; \
+	  code=$$?; cat $(HANDOFF_FAULT_WORK)/check.out; exit $$code))
+	test "$$(grep -c '^CHECK .* FAIL ' $(HANDOFF_FAULT_WORK)/check.out)" -eq 1
+	grep -q '^CHECK handoff\.model\.slow\.reg_wdata\[0\]\.setup FAIL ' $(HANDOFF_FAULT_WORK)/check.out
