@@ -1,10 +1,143 @@
 Sabie-FCA integration notes
 ===========================
 
-Sabie-FCA is placed beside an embedded-FPGA region, with its north edge against the mesh stop and its south edge
-toward the fabric. The SoC carries eight of these tiles, two beside each fabric region. This note lists what the SoC
-must provide and what it can rely on. The pins, messages and registers themselves are specified in *Sabie-FCA
-interface specification*.
+Sabie-FCA is a hard block that is placed beside an embedded-FPGA region, with its north edge against the mesh stop
+and its south edge toward the fabric. The SoC carries eight of these tiles, two beside each fabric region. This note
+gives what the SoC must provide and what it can rely on when it places and connects the block. The pins, messages
+and registers themselves are specified in *Sabie-FCA interface specification*.
+
+The block is not signed off yet (see `Known limits`_). Every figure below names the run that made it. Run
+``eco-reroute`` is the latest build from an empty folder, and its sign-off, hand-off views and own checks come from
+the layout of its first ECO pass.
+
+
+Outline and orientation
+-----------------------
+
+The die is 258.660 x 199.530 um (51,610 um2), a 1.3:1 rectangle, with the core 1.080 um inside each edge
+(256.500 x 197.370 um). The outline was derived from the synthesized netlist at 54% starting utilization and has
+been fixed since RTL freeze. In run ``eco-reroute`` the block held 97,093 standard cells of 16,130 um2 and ten
+SRAM macros of 14,348 um2.
+
+Inside, port 0 takes the west half and port 1 the east half as its mirror image, each with its mesh interface under
+the north edge and its fabric FIFOs along the south edge. The register block takes a centre column down to the south
+edge. The pins follow the logic they serve, so the edges have fixed roles:
+
+=====  ========================================  ==================================================================
+Edge   Faces                                     Pins
+=====  ========================================  ==================================================================
+north  the mesh stop                             both mesh links, port 0 over the west half and port 1 over the east
+south  the fabric region                         both fabric ports, with the register channels in the middle
+west   register interconnect, clocks and test    register port, clocks, resets and scan
+east   anything                                  none
+=====  ========================================  ==================================================================
+
+The block may be placed in orientation R0 or mirrored about its vertical axis (MY), and in no other.
+
+* MY keeps the mesh on the north edge and the fabric on the south edge. It moves the west pins to the east edge and
+  port 0 into the east half. The bump grid is symmetric under MY, because it is centred on the die and has an odd
+  number of columns, so every bump keeps its rail. The same LEF, Liberty and GDS serve both orientations. Note that
+  the die is not a whole number of M5 tracks wide (5,388.75 pitches of 0.048 um), so a mirrored instance needs its
+  origin on a different track phase from an R0 instance for its north and south pins to land on the top's M5 tracks.
+* MX and R180 are not allowed. They would put the mesh pins on the south edge, and because the bump grid has an
+  even number of rows, every bump would change from VDD to VSS or back.
+* R90 and R270 are not allowed. Every ASAP7 metal layer has one routing direction (M4, M6 and M8 horizontal, M5, M7
+  and M9 vertical), and a turned block would have its pins, its straps and its macros' M4 pins across those
+  directions.
+
+Two tiles beside one fabric region can therefore be placed as an R0 and an MY instance, with their register, clock
+and scan pins either facing each other or facing away.
+
+
+Pins
+----
+
+Signal pins are placed by the floorplan script, spread evenly over their stretch of edge on the layer's track grid,
+and marked FIRM so that no later step moves them. North and south pins are M5 shapes of 0.024 x 0.5 um, and west
+pins are M4 shapes of 0.5 x 0.024 um. The CI check of the placed design holds every pin to its edge and half (the
+``fabr_`` pins below the register block, between the inner ends of the two data macro rows) and every signal pin
+to M7 or below. Coordinates are in the block's frame at R0, from the south-west corner of the die, and give
+the first and last pin of each group.
+
+===============================================  =====  =====  =====  =========  ==========================
+Interface                                        Edge   Layer  Count  Pitch um   Stretch um
+===============================================  =====  =====  =====  =========  ==========================
+``mesh0_``                                       north  M5     300    0.384      x 7.788 to 122.604
+``mesh1_``                                       north  M5     300    0.384      x 136.044 to 250.860
+``fab0_``                                        south  M5     357    0.288      x 5.148 to 107.676
+``fabr_``                                        south  M5     122    0.240      x 114.828 to 143.868
+``fab1_``                                        south  M5     357    0.288      x 150.972 to 253.500
+clocks, resets, ``scan_en``, ``scan_in``,        west   M4     39     0.336      y 184.140 to 196.908
+``scan_out``
+``reg_``                                         west   M4     85     0.432      y 3.468 to 39.756
+none                                             east          0
+``VDD``, ``VSS``                                 face   M9     20     50.0       bump pads (`Power grid and bumps`_)
+===============================================  =====  =====  =====  =========  ==========================
+
+Within a group each bus runs from bit 0 up. Port 0's groups start at their west end and port 1's at their east end,
+which makes the two ports mirror images. A mesh link runs ``rx_credit``, ``rx_valid``, ``rx_vc``, ``rx_head``,
+``rx_data``, ``tx_data``, ``tx_head``, ``tx_vc``, ``tx_valid``, ``tx_credit``. A fabric port runs ``req_valid``,
+``req_op``, ``req_id``, ``req_addr``, ``req_data``, ``req_mask``, ``req_parity``, ``req_ready``, then ``rsp_valid``,
+``rsp_type``, ``rsp_flush``, ``rsp_id``, ``rsp_addr``, ``rsp_data``. The ``fabr_`` pins run down, up and reply
+channels from west to east, each in the order of the interface specification's port table. On the west edge the
+upper group lies above port 0's tag macro and runs from ``clk_sys`` at the bottom through the other clocks, the
+resets, ``scan_en``, ``scan_in`` and ``scan_out`` to the top. The register port group lies below port 0's data macro
+row and runs ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``reg_err``,
+``reg_irq`` from the bottom.
+
+Signals are routed on M2 to M7. M8 and M9 carry power only, and the block's straps run on both over the whole core,
+so the top must route no signal across the block on those layers.
+
+
+Power grid and bumps
+--------------------
+
+The tile is fed from 20 bumps directly over it, on a 50 um grid centred on the die, with VDD and VSS alternating in
+both directions. Each bump has a 20 um square pad on M9 that lies wholly on the die, and the block's supply pins are
+the parts of its rail's M9 straps that the pad covers. The SoC's bump map must put a bump of the right rail on
+every pad, which means the die centre sits on a bump column and midway between two bump rows of the SoC's grid.
+
+Bump centres and rails, at R0:
+
+============  =========  =========  ==========  ==========  ==========
+y (um)        x 29.330   x 79.330   x 129.330   x 179.330   x 229.330
+============  =========  =========  ==========  ==========  ==========
+174.765       VSS        VDD        VSS         VDD         VSS
+124.765       VDD        VSS        VDD         VSS         VDD
+74.765        VSS        VDD        VSS         VDD         VSS
+24.765        VDD        VSS        VDD         VSS         VDD
+============  =========  =========  ==========  ==========  ==========
+
+Below the pads the block has a complete grid, and the top joins it only at the pads. The M8/M9 mesh is wide
+because the tile draws about 2.3 W/mm2, and over 3 W/mm2 above the data macro rows (estimate, *Sabie-FCA design*,
+section "IR budget"). Each strap layer carries VDD and VSS straps side by side, and the pitch is that of one
+rail.
+
+=====  ==========  =========  ========================  =========  ========================================
+Layer  Direction   Width um   Spacing VDD to VSS um     Pitch um   Offset from the core edge um
+=====  ==========  =========  ========================  =========  ========================================
+M9     vertical    1.6        3.4                       10.0       2.0
+M8     horizontal  1.6        3.4                       10.0       2.0
+M7     vertical    0.544      0.224                     5.4        1.0
+M6     horizontal  0.288      0.096                     5.4        0.513
+M5     vertical    0.12       0.072                     5.4        0.3
+=====  ==========  =========  ========================  =========  ========================================
+
+M1 and M2 carry 0.018 um rails along the cell rows. Over the data macros the M5 straps are four times as dense
+(1.35 um), and over the tag macros twice (2.7 um), joined to the macros' M4 supply pins.
+
+The static IR drop limit of the tile is 3% per rail at 1.25 times full-load power. Static drop is linear in the
+current, so the limit is 2.4% at the workload's power, measured from the M9 pads down to the cells with every SRAM
+counted as enabled (7 mW per 256x128, 5 mW per 64x256). The tile is planned to use that whole budget, because it
+sits directly under its own bumps. If the SoC puts any grid, redistribution layer or shared strap between the bumps
+and these pads, the drop there must come out of the same 3%. The SoC then gets only what the tile's signed-off
+figure leaves, and the split has to be agreed before the tile's grid is frozen.
+
+In run ``eco-reroute`` the sign-off IR check read a worst static drop of 1.33% (9.3 mV) on VDD and 1.26%
+(8.8 mV) on VSS at the workload's power, against the 2.4% limit, so the block uses a little over half of its own
+budget. The drop rests on SRAM power that is an estimate, so it is an estimate too. Sign-off's power check read
+99.4 mW on the same workload (`Power reports`_), which is about 142 mA at 0.70 V, or about 14 mA for each VDD bump
+(estimate).
 
 
 Clocks
@@ -20,18 +153,31 @@ Clock         Functional                                       Scan shift       
 ``clk_reg``   200 MHz                                          100 MHz           register interconnect
 ============  ===============================================  ================  =======================================
 
-The three clocks are asynchronous to each other, and the tile needs no phase relation between them. ``clk_sys`` must
-be the same clock as the mesh stop's, since the mesh link has no crossing. ``clk_fab`` may be stopped only while
-``rst_fab_n`` is asserted, and it must run for the reset's last two cycles. A stopped fabric clock with the fabric
-out of reset leaves requests and soft-register accesses waiting, and the latter then time out and fence.
+``clk_sys`` is the memory controller's clock, and the mesh stop runs on the same clock, so the mesh link needs no
+crossing inside the tile. ``clk_sys`` must be the same clock as the mesh stop's, with no divider or phase change
+between them. ``clk_fab`` and ``clk_reg`` are asynchronous to ``clk_sys`` and to each other, and the tile needs no phase
+relation between them. Every crossing inside is a two-flop synchronizer, a Gray-coded FIFO pointer or a toggle
+handshake, bounded in the constraints by one ``clk_sys`` period. ``clk_reg`` must stay slower than ``clk_sys``,
+which the reset synchronizers need (*Sabie-FCA verification*, section "Testbench"). The testbench runs ``clk_fab``
+from 350 MHz down to 20 MHz and changes its period within a run.
+
+``clk_fab`` may be stopped only while ``rst_fab_n`` is asserted, and it must run for the reset's last two cycles. A
+stopped fabric clock with the fabric out of reset leaves requests and soft-register accesses waiting, and the latter
+then time out and fence.
+
+All three clock pins are on the west edge. The ``clk_sys`` trunk runs about 129 um from its pin to root clock gates
+near the die centre, and the tree is padded so that every register of one clock sees about the same latency. In run
+``eco-reroute`` the mean ``clk_sys`` latency from the pin to the 606 port registers was 524.4 ps at the slow
+corner, 385.0 ps at the typical and 310.2 ps at the fast corner, with every port register within 28.6 ps of it. The port budgets below count from that
+mean arrival (`Port budgets`_).
 
 
 Resets
 ------
 
 The three resets are active low, asserted asynchronously and released in any order. Each must last at least two
-cycles of its clock with that clock running. The tile synchronizes each one internally, and the SoC needs no reset
-synchronizer for them.
+cycles of its clock with that clock running, because each domain synchronizes its reset and uses it synchronously.
+The SoC needs no reset synchronizer for them.
 
 ==============  =================================  ====================================================================
 Reset           Asserted by the SoC                Comes back with
@@ -45,7 +191,8 @@ Reset           Asserted by the SoC                Comes back with
 
 ``rst_sys_n`` resets the whole tile in every domain, so the mesh stop and the home must be reset with it. Each of
 the other two may be asserted alone at any time, also in mid-traffic. The cache goes on answering snoops through a
-fabric or register reset.
+fabric or register reset. At power-up all three resets are asserted while the clocks start, and they are released
+once each has seen two cycles of its clock.
 
 A typical bring-up, after the resets are released, is this:
 
@@ -58,6 +205,43 @@ A typical bring-up, after the resets are released, is this:
 For a fabric reconfiguration, software disables the ports in CTRL, and the SoC holds ``rst_fab_n`` asserted while
 the fabric is reprogrammed. Software then clears a fence if there is one, writes the plain registers again (the tile
 keeps their values but the fabric's copies are lost) and enables the ports.
+
+
+Port budgets
+------------
+
+Every mesh and fabric input is registered at the pin and every such output comes from a register, so no mesh or
+fabric port path passes through an SRAM. The budgets below are the input and output delays that the block's
+constraints set, in both modes. They count from the mean arrival of the clock at the tile's own registers, not from
+the clock pin, so they assume that the registers on the other side are clocked at the same moment, as a balanced
+tree at the top gives. The minimum delay is 0 on every port, so the outside may change an input right at the clock
+edge.
+
+========================================  ===========  ================================  =========
+Interface                                 Clock        ``func``, input and output delay  ``shift``
+========================================  ===========  ================================  =========
+mesh (``mesh0_``, ``mesh1_``)             ``clk_sys``  400 ps                            3,000 ps
+fabric (``fab0_``, ``fab1_``, ``fabr_``)  ``clk_fab``  1,400 ps                          3,000 ps
+register port (``reg_``)                  ``clk_reg``  2,000 ps                          3,000 ps
+``rst_sys_n``                             ``clk_sys``  300 ps, input                     3,000 ps
+``rst_fab_n``                             ``clk_fab``  857 ps, input                     3,000 ps
+``rst_reg_n``                             ``clk_reg``  1,500 ps, input                   3,000 ps
+``scan_en``                               ``clk_sys``  held at 0                         3,000 ps
+scan chains 0 to 11                       ``clk_sys``  300 ps                            3,000 ps
+scan chains 12 to 14                      ``clk_fab``  857 ps                            3,000 ps
+scan chain 15                             ``clk_reg``  1,500 ps                          3,000 ps
+========================================  ===========  ================================  =========
+
+The resets, ``scan_en`` and the scan pins get 30% of their clock's period in ``func``, and in ``shift`` every port
+gets 30% of the 10 ns period. A reset input reaches only reset synchronizers, and it is timed to them by a bound of
+one period of its clock after its arrival at the pin.
+
+Every input, clock pins included, is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. The Liberty
+views leave the driving cell out of their arcs, so the top's drivers apply. Setup uncertainty is 3% of each
+period and hold uncertainty 8 ps, with 5% derate on cells and nets and 10% on the SRAMs. For the SoC this means a
+mesh input must be valid at the pin 400 ps after the clock edge at the latest, so the mesh stop's clock-to-output
+and the wire to the tile must fit in 400 ps. A mesh output is valid at the pin 400 ps before the next edge, which
+is what the wire to the mesh stop and its register's setup may take.
 
 
 Mesh stop
@@ -130,54 +314,155 @@ returns code 4 is followed by the handler and then by another read of 0x8010, wh
 answer.
 
 
-Scan
-----
+Scan and test modes
+-------------------
 
-The tile has full scan with 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Each chain stays in one clock
-domain, and we plan 12 for ``clk_sys``, 3 for ``clk_fab`` and 1 for ``clk_reg`` (estimate), about 1,500 flops long
-at most. The final assignment comes with the netlist. The tester shifts with ``scan_en`` high and all three clocks
-at 100 MHz, and the clock gates are open while ``scan_en`` is high. ``scan_en`` must be 0 in functional mode. Only
-the ``func`` and ``shift`` modes are constrained. Capture at the functional clocks is covered by ``func``.
+The tile has full scan. Every flop is a scan flop, and the 16 chains are stitched after placement, each within one
+clock domain and ordered by clock branch and location. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, with a
+BUFx4 at each scan pin, and no chain ends on the first stage of a synchronizer.
+
+==========  ==========================================  ===========  =====================================
+Chains      Pins                                        Clock        Flops
+==========  ==========================================  ===========  =====================================
+0 to 11     ``scan_in[11:0]``, ``scan_out[11:0]``       ``clk_sys``  19,517 in all, about 1,626 a chain
+12 to 14    ``scan_in[14:12]``, ``scan_out[14:12]``     ``clk_fab``  4,309 in all, about 1,436 a chain
+15          ``scan_in[15]``, ``scan_out[15]``           ``clk_reg``  92
+==========  ==========================================  ===========  =====================================
+
+The flop counts per clock come from the clock tree stage of run ``clock-budget``, which started from the same placed
+database as run ``full-signoff``. Their sum is the 23,918 flops that the flush test shifted in run ``full-signoff``.
+Each domain is cut into chains of nearly even length at flop or synchronizer-pair boundaries, and the length of each
+chain is written by the flow but is in no run record. Each flop's inverted output drives the next scan input, so a
+chain may invert. The tester takes each chain's length and polarity from the hand-off netlist.
+
+The tester must set the block up as follows.
+
+==========================  ===========================================  ========================================
+Setting                     ``shift``                                    ``func``
+==========================  ===========================================  ========================================
+``scan_en``                 1                                            0
+``clk_sys``, ``clk_fab``,   100 MHz each                                 functional frequencies
+``clk_reg``
+clock gates                 open (their test enable is ``scan_en``)      as the logic enables them
+port budgets                3,000 ps on every port                       as in `Port budgets`_
+==========================  ===========================================  ========================================
+
+Only ``func`` and ``shift`` are constrained, and capture at the functional clocks is covered by ``func``. No test
+pattern set has been generated, and fault coverage is not measured yet.
+
+The flush test (``scripts/scan_flush.py``) checks the chains on the final netlist. It traces every chain from
+``scan_in[i]`` to ``scan_out[i]`` through buffers and inverters, and fails on a broken, forked or looping chain and
+on a chain whose flops hang from more than one clock. It then simulates shift on the netlist with all three clocks
+on one 100 MHz clock, ``scan_en`` at 1, the resets released and the functional inputs at 0. A 0011 pattern goes in
+for the longest chain's length plus 8 cycles, followed by a single 1, and each ``scan_out`` must show the pattern
+delayed by its chain's length and inverted where the chain inverts. The simulation has no delays, so shift timing
+rests on the ``shift`` mode's timing at sign-off. In run ``full-signoff`` all 16 chains (23,918 flops) flushed with
+no mismatch, and again in run ``eco-reroute``.
+
+
+Power reports
+-------------
+
+The hand-off power reports cover three views, and for each view they give the split into clock tree, registers,
+logic and macros, at the typical corner on the final netlist with extracted parasitics. Their macro figures rest on
+the fixed SRAM estimates and are estimates.
+
+* Full load is both ports streaming hits and fills, as in the testbench's workload run.
+* Partial load is port 0 streaming while port 1 idles.
+* Idle is the fabric clock running with no requests and one invalidation per port every 1,000 cycles, which is how
+  a parked fabric region looks to the tile.
+
+In run ``eco-reroute`` the hand-off power report gave these figures (mW, typical corner, extracted layout). The
+project's power check (``scripts/power_ratio.py``) measures the same replay without the macros and reads idle at
+12.9% and partial load at 57.5% of full load, against limits of 15% and 60%.
+
+==========  ==========  =========  =====  ===================  ======
+View        Clock tree  Registers  Logic  Macros (fixed)       Total
+==========  ==========  =========  =====  ===================  ======
+full load   4.940       3.739      4.025  66.0                 78.704
+partial     3.006       2.201      2.104  66.0                 73.311
+idle        0.954       0.582      0.109  66.0                 67.645
+==========  ==========  =========  =====  ===================  ======
+
+In idle the tag macros were enabled on 0.20% of cycles and the data macros on 0.00% (RTL idle run). The sign-off
+power check read 99.4 mW for the whole block on its workload, with the macros at the fakeram Liberty's own figures,
+so both totals are estimates.
 
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the hand-off views from the final database into ``build/handoff/``, one file per view named
-after the block.
+after the block, with a manifest (``sabie_fca_manifest.json``) that names the commit, the run and the database and
+gives each file's SHA-256.
 
 =========  ==========================================================================================
 View       Contents
 =========  ==========================================================================================
-GDS        the layout with the macros merged
-LEF        abstract: outline, signal pins, routing obstructions on M1 to M7, VDD and VSS pads on M9
-Liberty    timing model at the slow corner and at the fast corner, one file each
-netlist    final Verilog netlist with the scan chains
-SPEF       extracted parasitics of the final netlist
+GDS        the layout, one top cell (the fakeram macros have no layout in the kit)
+LEF        abstract: outline, signal pins (north 600 and south 836 on M5, west 124 on M4),
+           obstructions on M1 to M8 over the whole block and on M9 outside the pads, VDD and VSS
+           on the M9 pads
+Liberty    timing models at the slow, fast and typical corners, each written in a session of its own
+netlist    the final Verilog netlist, and a second one with the physical-only cells for LVS at the top
+SPEF       extracted parasitics (the kit's extraction rules have one RC model, so one file serves
+           every corner)
 SDC        the block's constraints for ``func`` and for ``shift``
+power      the three views of `Power reports`_
 =========  ==========================================================================================
 
+The Liberty models are written from the extracted layout with propagated clocks and without the constraints'
+driving cells, so the top's drivers apply. They hold the block's clock latency on the clock pins, so the top must
+time them with propagated clocks. They give one clock-to-output per arc, the latest, and the netlist's earliest is
+up to 31 ps lower at the slow corner, so hold at the top must be checked with the netlist and its SPEF. The readback
+(``flow-handoff-check``) reads the LEF and the models in a two-block top, times the netlist with its SPEF and SDC in
+OpenSTA, and holds the models to the netlist within 2 ps on six named ports. In run ``eco-reroute`` all 52 items
+passed. The SRAMs have a typical-only Liberty, to which the constraints add 10% on delay and setup, so every timing
+figure through a macro is an estimate. The mesh and fabric arcs start and end at pin registers and pass no macro.
 
-Pins and power
---------------
 
-=====  ===================================================  ======  ======
-Edge   Pins                                                 Count   Layer
-=====  ===================================================  ======  ======
-north  ``mesh0_`` over port 0 (west), ``mesh1_`` over       600     M5
-       port 1 (east)
-south  ``fab0_``, ``fabr_`` in the middle, ``fab1_``        836     M5
-west   ``reg_``, clocks, resets, scan                       124     M4
-east   none                                                 0
-=====  ===================================================  ======  ======
+Known limits
+------------
 
-The outline is 258.660 x 199.530 um (51,610 um2), fixed at RTL freeze. Signals use M1 to M7, and M8 and M9 carry power.
-The tile is fed from bumps directly over it on a 50 um grid centred on the tile, VDD and VSS alternating in both
-directions, 10 of each, each landing on a 20 um square pad on M9. The SoC's bump map must put the bumps there.
+The block is not signed off. In run ``eco-reroute`` sign-off ended open on one item, setup at the slow corner:
+-6.5 ps on the tag write row, 17 endpoints, -49.5 ps in all. The ECO times the nets that it edits from their global
+routes, which read about 34 ps better than extraction, and its second pass, which would repair from extraction,
+stops in OpenROAD (RSZ-0074) before any edit. Every other check passes on that layout, and the hand-off views come
+from it.
 
-Static IR drops add across levels. The tile's limit is 3% per rail at 1.25 times full-load power, which is 2.4% at
-the workload's power, measured from its M9 pads down to the cells with every SRAM counted as enabled (7 mW per
-256x128, 5 mW per 64x256). The tile is planned to use that whole budget, because it sits directly under its own
-bumps. If the SoC puts any grid, redistribution layer or shared strap between the bumps and these pads, the drop
-there must come out of the same 3%. The SoC then gets only what the tile's signed-off figure leaves, and the split
-has to be agreed before the tile's grid is frozen.
+Other limits that the SoC should know:
+
+* DRC ran on 104 of the die's 520 windows in run ``full-signoff``; the window count of run ``eco-reroute`` was not read.
+* Equivalence with the RTL holds with ``scan_en`` at 0 only.
+* The SRAM Liberty is typical only, and SRAM power is a fixed estimate (7 mW per 256x128, 5 mW per 64x256). Every
+  timing, power and IR figure that includes the macros is an estimate.
+* Each scan chain's length is not in any run record yet.
+* The ``fabr_`` pins stand 5 tracks apart (0.240 um), where the placement script aims at 6.
+* Hold passes at every corner, with little margin (+0.5 ps at the fast corner, run ``eco-reroute``).
+
+The testbench has known limits, each given with its reason in *Sabie-FCA verification*, section "Limits of the
+bench":
+
+* The fabric models do not serve loads from their soft caches, and compare them with the tile only when a run has
+  drained and at chosen points.
+* The snoop bound is measured only on ports known to be quiet.
+* The reset latency of the outputs is not specified, and the bench allows 4 cycles of the output's clock.
+* A store with an all-zero mask, or one that rewrites the bytes already there, is accepted in or out of the data
+  returned before its ack.
+* Stores behind a request stopped by a page fault are never sent to the faulting request's line.
+* Macro enables and the tag macro's one access per cycle are not visible at the pins.
+* Clock gating shows only as the wake-up cycle of a quiet port, so a port gate that closes late or opens for nothing,
+  and the register block's gate, are not checked.
+* Both ports have homes of their own, so a line shared by the two ports is not exercised.
+* A Verilator 5.046 fault can hide a wrong value in loops of one kind, and the bench avoids it in the one loop found.
+* Only ``TLB_ENTRIES`` = 8 is run.
+* The victim choice is checked only for what every 4-way tree PLRU gives, not predicted exactly.
+* The soft-register timeout is checked about 20 cycles inside and 30 cycles past TIMEOUT, not to the cycle.
+* After a ``rst_sys_n`` pulse that no ``clk_fab`` edge sees, the fabric-side pin checks pause for 8 ``clk_fab``
+  cycles, and short pulses are applied only with both ports idle.
+
+Three mutants survive, and no check at the pins can catch them (*Sabie-FCA verification*, section "Mutants"). In
+``fca_cache_pipe`` an error request that waits for a full tag write buffer changes only the timing of responses. In
+``fca_reset_bridge`` a shorter echo count releases the ``clk_fab`` side of a system reset about one ``clk_fab``
+cycle earlier. In ``fca_dc_fifo`` a reply pushed while the FIFO's reset request waits is cleared before it can
+be read.

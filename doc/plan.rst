@@ -393,8 +393,10 @@ west   199.5 um    ``reg_`` (85), clocks, resets, scan (39)      124     4,157  
 east   199.5 um    none                                          0
 =====  ==========  ============================================  ======  ============  =================
 
-Each port's fabric pins spread over about 93 um below its half (1 pin in 5.4 tracks) and the ``fabr_`` pins over
-about 40 um in the middle (1 in 6.8), and every edge has room to spare.
+Each port's fabric pins spread over about 102 um below its half (1 pin in 6 tracks). The ``fabr_`` pins get a
+35 um stretch in the middle, 0.288 um for each pin, but the placement script rounds the pitch down to whole tracks
+and 0.288/0.048 falls just under 6 in floating point, so they stand 5 tracks apart (0.240 um) over 29 um. Every edge
+has room to spare.
 
 The power grid has M1 and M2 rails under the cell rows, M5 to M7 straps and a wide M8/M9 mesh, and signals use M2 to
 M7. The straps are denser over the data macros, whose power pins are M4 stripes. Supply comes from bumps on a 50 um

@@ -27,3 +27,5 @@ date,run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-23,cts-pad,2026-12-23-clock-budget.rst,4_cts,-2.2,-29,-4.7,,,,"trial of the padded clock tree on run full-signoff's placement, 4 threads, in a scratch folder; SRAM hookup on the first level below port 0's root gate (fixed in 6a5b25f); 2,494 hold cells"
 2026-12-23,clock-budget-route,2026-12-23-clock-budget.rst,6_final,-11.4,-180,-12.1,0,0,,"flow of commit 6a5b25f from an empty build folder, 8 threads; tree stage setup -5.2 ps after repair, 1,895 hold cells; global route +16.7 ps setup after repair, 194 hold cells, no overflow; detailed route 0 violations (49 min); figures from the final report's extraction before the ECO"
 2026-12-23,clock-budget-eco,2026-12-23-clock-budget.rst,eco/6_final,2.2,0,0.8,0,1584,,"ECO of commit 5d505b6 on run clock-budget-route: setup +10.1 ps on its own estimate, 122 hold buffers; its routing retry after DRT-1231 ended with 1,584 router markers; second pass crashed (fixed in e1da02b); figures from signoff --only slack,clocks,electrical (no sign-off): setup +2.2 ps SS, hold +0.8 ps SS and +1.3 ps FF, slew 295.9 ps; port skew 31.1 ps SS, clock slew 53.6 ps TT"
+2026-12-23,eco-reroute-route,2026-12-23-eco-reroute.rst,6_final,-17.8,-669,-9.2,0,0,,"flow of commit 51a4e02 (stages to the final report from commit da34bfc, identical inputs) from an empty build folder, 8 threads; global route +19.0 ps after repair to a 40 ps margin (stalled at +20.1 ps), 190 hold cells, no overflow; detailed route 0 violations (50 min); figures from the final report's extraction before the ECO"
+2026-12-23,eco-reroute-eco,2026-12-23-eco-reroute.rst,eco/6_final,-6.5,-50,0.5,0,0,16130,"first ECO pass of commit 51a4e02: setup margin 40 ps, +27.8 ps on its own estimate, 100 hold buffers, every net routed again from its guides (49.5 min, 0 markers); second pass stopped with RSZ-0074; signoff of commit 6c98e7a: OPEN, setup -6.5 ps SS (17 endpoints), hold +0.5 ps FF and +3.8 ps SS, port skew 28.6 ps, clock slew 53.6 ps, slew 289.6 ps, IR 1.33% VDD and 1.26% VSS, 26 checks pass"

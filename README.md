@@ -11,7 +11,7 @@ Embedded FPGAs", sections II-B to II-F.
 The tile is implemented flat in ASAP7 as one level, `sabie_fca`, with ten SRAM macros: per port four
 `fakeram_256x128` data macros (one per way) and one `fakeram7_64x256` tag macro.
 
-<img src="runs/2026-12-22-full-signoff.png" width="480" alt="sabie_fca after the ECO, run full-signoff">
+<img src="runs/2026-12-23-eco-reroute.png" width="480" alt="sabie_fca after the ECO, run eco-reroute">
 
 ## Status
 
@@ -26,66 +26,59 @@ outline: die 258.660 x 199.530 um (51,610 um2), core 256.500 x 197.370 um at 54%
 | 415482b | the mesh buffers, the TLB table and the response FIFO's storage sit behind the port root gates | `scripts/power_ratio.py`: idle at 25.4% of full load (limit 15%), run `clean-route` |
 | e45f6de | a system reset raises a dual-clock FIFO's reset request only once the old acknowledge has fallen | bench `test=reset_sys`: stale and repeated TO_CPU words after close `rst_sys_n` pairs (6 of 53 pairs) |
 
-Run `full-signoff` (RTL of commit e45f6de, recorded in `runs/2026-12-22-full-signoff.rst`) is one `make signoff`
-from an empty build folder: the flow of commit 2a504ff to a clean route and GDS, the ECO of commit 00e4f70, the
-hand-off views, and `signoff` on every check in both modes beside the own checks, in 3 h 01 min on 8 threads. A
-second `make signoff` then reran only the ECO, with commit 70b3e3d, the hand-off views and the checks, from the
-checkout at commit 6322464. The figures below and `runs/signoff.csv` come from that second sign-off unless the
-source names another run.
+Run `eco-reroute` (RTL of commit e45f6de, recorded in `runs/2026-12-23-eco-reroute.rst`) is the latest build and
+sign-off. Its flow (commit 51a4e02) ran from an empty build folder to a clean route, its first ECO pass routed clean,
+and `signoff` with the own checks ran on that layout from commit 6c98e7a. The run's checkout moved during the run
+and `make signoff` was restarted once before the ECO, each time with no change to a file that an earlier stage
+reads (the record gives the times). The figures below and `runs/signoff.csv` come from that sign-off.
+
+`signoff` ends **SIGNOFF OPEN**: 26 checks pass, and setup at the slow corner is the one open item.
 
 Closed: the specification and models, the RTL and its bench, coverage and mutants in CI, the constraints for `func`
-and `shift`, the flow from synthesis to GDS and hand-off views with a stage target each, and on the layout after
-the second ECO these `signoff` checks: lock, design, bench, coverage, mutants, gate-level simulation, equivalence
-(with `scan_en` = 0), structure, crossings, size, placement, macros, grid, routing, DRC (on 104 of 520 windows),
-LVS, power, IR drop, parasitics, corners, the RTL comparison, sdc, constrained, exceptions and goals; hold at
-every corner and clock slew pass there too. The own checks for SLVT share, clock gating, macro enables,
-four-state outputs, scan flush and the idle and partial-load power pass on that layout.
+and `shift`, the flow from synthesis to GDS with a stage target each, the ECO, and on the layout of run
+`eco-reroute` these `signoff` checks: design, bench, coverage, mutants, gate-level simulation, size, equivalence
+(with `scan_en` = 0), the RTL comparison, structure, crossings, placement, macros, grid, routing, power, IR drop,
+DRC, LVS, corners, parasitics, clocks (port skew and clock slew), electrical, sdc, constrained, exceptions and goals;
+hold passes at every corner in both modes. The own checks for SLVT share, clock gating, macro enables, four-state
+outputs, scan flush and the idle and partial-load power pass on that layout. The hand-off views of commit 8b2c6c8
+were written from it and read back with no failing item.
 
-Open, each listed in `signoff/pending` with its figure:
+Open:
 
-* timing: setup -35.4 ps in `func` at the slow corner (219 endpoints, -2.90 ns); the ECO's own repair stopped at
-  -1.4 ps;
-* electrical: slew 333.4 ps at the slow corner (limit 320 ps) on 29 loads of a gate that the ECO's setup repair
-  cloned, since the ECO runs no slew repair after it;
-* clocks: port skew 72.6 ps at the slow corner (limit 50 ps) on 5 late free-running mesh credit and valid
-  registers, two of the ECO's clock slew buffers among them;
-* the ECO's routing retry after `DRT-1231` can leave wiring of the aborted attempt that no later iteration works
-  on (1,584 router markers in run `clock-budget`).
-
-In that sign-off, routing, LVS and parasitics failed only on the pending rows of the first ECO's open nets, since
-those checks pass now; the rows are gone from `signoff/pending`.
-
-Run `clock-budget` (`runs/2026-12-23-clock-budget.rst`) is a `make signoff` from an empty build folder with the
-flow of commit 6a5b25f: the clock tree is padded by measurement to one target a clock (`flow/scripts/cts_balance.tcl`,
-budget in `doc/plan.rst`), and setup is repaired at global route. It met setup at global route (+16.7 ps, no
-overflow) and routed clean, and read -11.4 ps setup after extraction, against -100.6 ps in run `full-signoff`. Its
-ECO (commit 5d505b6) then left 1,584 router markers after a retried routing attempt, and its second pass crashed
-(fixed in commit e1da02b), so `make signoff` stopped before the hand-off views and the full sign-off. On that ECO
-layout `signoff run --only slack,clocks,electrical` passed every setup, hold and electrical item (setup +2.2 ps
-and hold +0.8 ps at the slow corner) and every clock item (port skew 31.1 ps at the slow corner, clock slew 53.6 ps); since the layout
-is not routed clean, these are no sign-off, and `signoff/pending` and the table below stay those of run
-`full-signoff`.
+* timing (in `signoff/pending`): setup -6.5 ps in `func` at the slow corner, 17 endpoints, -49.5 ps in all, on the
+  tag write row (`u_port0.u_pipe.c_pa[8]` to `w_row[147]`). The ECO times the nets that it edits from their global
+  routes, which read about 34 ps better than extraction even with its 40 ps margin.
+* the ECO's second pass, which would repair from the first pass's extraction, stops in OpenROAD's `repair_design`
+  with `RSZ-0074` (a global route that reaches 7 of an untouched net's 8 pins) before any edit, which stops
+  `make signoff` after the first pass.
+* hold at the fast corner has 0.5 ps of margin.
+* the `fabr_` pins stand 5 tracks apart (0.240 um) where the placement script aims at 6, because its pitch rounds
+  down in floating point; the layout is legal and the checks pass.
+* no release: the views come from a layout that is not signed off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_sys period, setup at the slow corner | 1.000 ns, slack >= 0 | -35.4 ps WNS, -2.90 ns TNS (open) | `signoff` timing, extracted layout after the second ECO |
-| hold at every corner | slack >= 0 | +4.6 ps WNS at the fast corner, +4.8 ps at the slow one | `signoff` timing, same layout |
-| clock slew at the typical corner | at most 60 ps | 54.7 ps | `signoff` clocks, same layout |
-| port register skew | within 50 ps of the mean | 72.6 ps (open) | `signoff` clocks, same layout |
+| clk_sys period, setup at the slow corner | 1.000 ns, slack >= 0 | -6.5 ps WNS, -49.5 ps TNS (open) | `signoff` timing, run `eco-reroute` |
+| hold at every corner | slack >= 0 | +0.5 ps at the fast corner, +3.8 ps at the slow one | `signoff` timing, same layout |
+| clock slew at the typical corner | at most 60 ps | 53.6 ps | `signoff` clocks, same layout |
+| port register skew | within 50 ps of the mean | 28.6 ps slow, 22.6 ps typical, 19.3 ps fast | `signoff` clocks, same layout |
+| slew at the slow corner | at most 320 ps | 289.6 ps | `signoff` electrical, same layout |
 | hit throughput per port | 1000 beats per 1000 fabric cycles | 1000 | bench `test=workload`, RTL |
 | snoop answer, mesh pin to mesh pin | at most 8 clk_sys cycles | 7 | bench `test=snoop`, RTL, fabric clocks 350 to 20 MHz |
-| SLVT cells | at most 25% | 4.9% (4,762 of 97,086) | `scripts/slvt_share.py`, final netlist |
-| static IR drop | at most 2.4% | `signoff` ir passes; the flow's own grid analysis read 9.4 mV worst drop (1.49%) before the ECO | run `full-signoff` |
-| idle standard-cell power | at most 15% of full load | 13.8% (2.057 of 14.933 mW) | `scripts/power_ratio.py`, extracted layout |
-| partial-load standard-cell power | at most 60% of full load | 57.4% (8.575 of 14.933 mW) | `scripts/power_ratio.py`, same layout |
+| SLVT cells | at most 25% | 5.1% | `scripts/slvt_share.py`, final netlist, run `eco-reroute` |
+| static IR drop | at most 2.4% | VDD 1.33% (9.3 mV), VSS 1.26% (8.8 mV) | `signoff` ir, run `eco-reroute` |
+| idle standard-cell power | at most 15% of full load | 12.9% | `scripts/power_ratio.py`, extracted layout, run `eco-reroute` |
+| partial-load standard-cell power | at most 60% of full load | 57.5% | `scripts/power_ratio.py`, same layout |
 | flops behind clock gates | at least 90% | 96.7% | `scripts/gated_share.py`, synthesized and final netlists |
-| macro enables in idle | under 1% of cycles each | 0.20% tag, 0.00% data | `scripts/macro_enables.py`, RTL idle run |
+| macro enables in idle | under 1% of cycles each | 0.20% tag, 0.00% data | `scripts/macro_enables.py`, RTL idle run, run `eco-reroute` |
 | control outputs known after each reset (four-state) | none unknown | 0 of 17 unknown (12 of 17 before commit b58cca4) | `scripts/four_state.py`, synthesized netlist |
-| scan flush through every chain | no mismatch | 16 chains, 23,918 flops, no mismatch | `scripts/scan_flush.py`, final netlist |
-| macro area | at least 14,348 um2 | 14,348 um2 (ten macros) | run `tlb8-placement` |
-| cells | about 50,000 planned, 100,000 ceiling | 97,086 standard cells, 16,260 um2 | `signoff` and `scripts/slvt_share.py` |
+| scan flush through every chain | no mismatch | 16 chains, 23,918 flops, no mismatch | `scripts/scan_flush.py`, final netlist, run `eco-reroute` |
+| macro area | at least 14,348 um2 | 14,348 um2 (ten macros) | `signoff` size |
+| cells | 91,000 planned, 136,500 ceiling | 82,941 logic cells (buffers and ties aside), 97,093 placed, 16,130 um2 | `signoff` size, run `eco-reroute` |
 | line and branch coverage | at least 90% | 99.3% lines, 99.0% branches | `signoff` coverage |
-| mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, 20 of 20 | `signoff` mutants |
+| mutants caught | 85% overall, 70% in control | 27 of 30, 20 of 20 | `signoff` mutants |
+
+A clean `.ci/run` took 845 s in CI at commit acafe3e.
 
 The cell count is far above the first estimate of 50,000, because the FIFOs and mesh buffers hold about 24,500
 flip-flops. `TLB_ENTRIES` is set to 8, the nearest accepted size (`doc/plan.rst` gives the numbers). From the freeze
@@ -118,7 +111,7 @@ for the protocol models. `build/` holds everything generated.
 | `make function` | `signoff run signoff/sabie_fca.toml --only lock,design,bench,coverage,mutants` |
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-finish` | the flow up to each stage (`FLOW_THREADS`, default 8; detailed routing takes `FLOW_ROUTE_THREADS` and extra ORFS settings from `FLOW_ROUTE_ARGS`); a stage runs again only when the content of its inputs or its command changes |
 | `make flow-eco` | setup and hold repair on the routed database, written as the `eco` variant that sign-off reads |
-| `make handoff` | GDS, abstract LEF, netlist, SPEF, SDC and a Liberty model per corner in `build/handoff/` |
+| `make handoff` | GDS, abstract LEF, netlists with and without physical cells, SPEF, SDC per mode, Liberty models at the slow, fast and typical corners, power of the bench's three runs by group and a manifest in `build/handoff/`, then their readback (`make fault-handoff-check` shows the readback failing on an edited arc) |
 | `make signoff` | everything from the RTL to the hand-off views, then the own checks beside `signoff run` on every check in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make flow-route-image` | the routed database drawn with the router's markers (`ROUTE_IMAGE=eco` for the ECO's database) |
 | `make flow-ir` | static IR estimate of the grid at the floorplan |
