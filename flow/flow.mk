@@ -98,7 +98,7 @@ flow-gds: flow-finish
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/sabie_fca/eco
 flow-eco: flow-finish
 	$(STAGE) --name eco --after $(FLOW_STAMPS)/finish.sha --inputs $(FLOW_BACKEND) flow/scripts/eco.tcl \
-	  flow/scripts/eco_route.tcl flow/scripts/eco_clock_slew.tcl \
+	  flow/scripts/eco_route.tcl flow/scripts/eco_clock_slew.tcl flow/scripts/eco_guides.tcl \
 	  --outputs $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds -- \
 	  $(MAKE) --no-print-directory -f $(FCA_ROOT)/flow/flow.mk flow-eco-run
 

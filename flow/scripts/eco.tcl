@@ -1,6 +1,6 @@
 # Timing ECO on the routed block: repair against extracted parasitics at both
-# corners, then legalize, and write the edited database with the changed
-# nets' global routes as guides (FCA_ECO_EDITS), which eco_route.tcl routes
+# corners, then legalize, and write the edited database with every net's
+# global route as its guides (FCA_ECO_EDITS), which eco_route.tcl routes
 # into the eco variant's 6_1_fill.odb. The flow's final report and GDS steps
 # then run on it as usual.
 set ::eco_dir [file dirname [file normalize [info script]]]
@@ -71,7 +71,33 @@ remove_fillers
 # legalizes each new buffer at once and crashed (signal 8 in
 # dpl::Opendp::pointOffMacro) without that grid.
 detailed_placement
+# Every signal net loses its wire before global routing. On a database with
+# wires, global_route loads the saved guides and routes no net ("Routed nets:
+# 0"), and the incremental router leaves such nets alone. The first ECO pass
+# of run eco-reroute saved no new guides for the cells that the detailed
+# placer moved after repair; its second pass loaded those guides and stopped
+# in repair_design with RSZ-0074 ("found route to 7 pins, expected 8"), after
+# EST-0026 on 211 nets. Without wires every net is routed again here, in 27 s
+# on that database with no overflow, and the ECO's routing (eco_route.tcl)
+# routes every signal net anew in any case. The layer adjustments are the
+# flow's (fastroute.tcl).
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+source $::env(FASTROUTE_TCL)
 global_route -congestion_iterations 30
+source $::eco_dir/eco_guides.tcl
+set stale [eco_guides::stale $block]
+if {[llength $stale]} {
+  error "eco.tcl: [llength $stale] nets have a pin outside their global route, first [[lindex $stale 0 0] getName]"
+}
 estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(FCA_ECO_SPEF)
@@ -322,53 +348,27 @@ repair_design -slew_margin 0 -cap_margin 0 -verbose
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 repair_timing -hold -hold_margin $::env(FCA_HOLD_MARGIN) \
   -max_buffer_percent $::env(FCA_HOLD_BUFFER_PERCENT) -verbose
+# The incremental global route opens before the placer legalizes, so that the
+# nets of the cells that it moves get new guides too. Opened after it, as in
+# run eco-reroute, those nets kept guides that missed the moved pins.
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
 
-# Nets on a new, moved, flipped, resized or rewired instance lose their
-# wires, and so do the nets of the cells that abut one. The router stopped
-# with DRT-1231 (a pin without an access point) on an untouched neighbour's
-# pin in this stage's first run, and with DRT-0206 on 23 nets of cells whose
-# pins repair had swapped in its third.
+# The changed cells: new, moved, flipped, resized or rewired. No net has a
+# wire any more (see the global routing above), so the list is for the log
+# and the trial below; the routing session routes every signal net.
 set changed {}
+set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
     lappend changed $inst
-  }
-}
-set bucket_width [expr {2 * $dbu}]
-set buckets [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set column [expr {[$box xMin] / $bucket_width}]} {$column <= [$box xMax] / $bucket_width} {incr column} {
-    dict lappend buckets "$column [$box yMin]" $inst
-  }
-}
-set halo [expr {$dbu / 4}]
-set reroute [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  dict set reroute [$inst getName] $inst
-  for {set column [expr {([$box xMin] - $halo) / $bucket_width}]} {$column <= ([$box xMax] + $halo) / $bucket_width} \
-      {incr column} {
-    if {![dict exists $buckets "$column [$box yMin]"]} {
-      continue
-    }
-    foreach other [dict get $buckets "$column [$box yMin]"] {
-      set other_box [$other getBBox]
-      if {[$other_box xMin] <= [$box xMax] + $halo && [$other_box xMax] >= [$box xMin] - $halo} {
-        dict set reroute [$other getName] $other
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
       }
-    }
-  }
-}
-set touched [dict create]
-dict for {name inst} $reroute {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
     }
   }
 }
@@ -378,32 +378,32 @@ foreach name $::eco_left_nets {
     dict set touched $name $net
   }
 }
-puts "eco: [llength $changed] changed cells, [dict size $reroute] with their neighbours, [dict size $touched] nets to route again"
+puts "eco: [llength $changed] changed cells on [dict size $touched] nets"
 
 # A trial of the edits alone (FCA_ECO_EDITS_ONLY=1) stops here, after
-# listing any touched net that has a driver and no load, which the router
+# listing any changed net that has a driver and no load, which the router
 # refuses (DRT-0222)
 if {[info exists ::env(FCA_ECO_EDITS_ONLY)] && $::env(FCA_ECO_EDITS_ONLY)} {
   set dangling 0
   dict for {name net} $touched {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-      puts "eco: touched net $name has [llength [$net getITerms]] pins"
+      puts "eco: changed net $name has [llength [$net getITerms]] pins"
       incr dangling
     }
   }
-  puts "eco: edits only, $dangling touched nets without a load"
+  puts "eco: edits only, $dangling changed nets without a load"
   exit 0
 }
 
-# Routing runs in a session of its own (eco_route.tcl), from the database
-# written here with the touched nets' global routes saved as their guides
-global_route -start_incremental
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+# The incremental global route opened before detailed_placement closes here,
+# and routes the nets of the cells that the placer moved. Routing then runs
+# in a session of its own (eco_route.tcl), from the database written here
+# with every net's global route saved as its guides, which must reach every
+# pin.
 global_route -end_incremental
+set stale [eco_guides::stale $block]
+if {[llength $stale]} {
+  error "eco.tcl: [llength $stale] nets have a pin outside their guides, first [[lindex $stale 0 0] getName]"
+}
 write_db $::env(FCA_ECO_EDITS)
 write_sdc -no_timestamp [file rootname $::env(FCA_ECO_OUTPUT)].sdc

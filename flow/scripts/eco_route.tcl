@@ -32,6 +32,11 @@ puts "eco_route: $nets nets to route"
 if {[llength $unguided]} {
   error "eco_route.tcl: [llength $unguided] nets have no guides, first [lindex $unguided 0]"
 }
+source [file join [file dirname [file normalize [info script]]] eco_guides.tcl]
+set stale [eco_guides::stale $block]
+if {[llength $stale]} {
+  error "eco_route.tcl: [llength $stale] nets have a pin outside their guides, first [[lindex $stale 0 0] getName]"
+}
 
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 file delete $drc_report
