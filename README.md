@@ -45,12 +45,15 @@ were written from it and read back with no failing item.
 
 Open:
 
-* timing (in `signoff/pending`): setup -6.5 ps in `func` at the slow corner, 17 endpoints, -49.5 ps in all, on the
+* timing (taken out of `signoff/pending` for the next sign-off, since a row under which nothing fails fails it):
+  setup -6.5 ps in `func` at the slow corner, 17 endpoints, -49.5 ps in all, on the
   tag write row (`u_port0.u_pipe.c_pa[8]` to `w_row[147]`). The ECO times the nets that it edits from their global
   routes, which read about 34 ps better than extraction even with its 40 ps margin.
 * the ECO's second pass, which would repair from the first pass's extraction, stops in OpenROAD's `repair_design`
   with `RSZ-0074` (a global route that reaches 7 of an untouched net's 8 pins) before any edit, which stops
-  `make signoff` after the first pass.
+  `make signoff` after the first pass. The cause was guides that the first pass saved before the placer moved
+  cells, loaded by `global_route` in place of routing; the ECO now routes globally from a database without wires
+  and checks every net's guides (commit 653bf23), which no full run has yet passed through.
 * hold at the fast corner has 0.5 ps of margin.
 * the `fabr_` pins stand 5 tracks apart (0.240 um) where the placement script aims at 6, because its pitch rounds
   down in floating point; the layout is legal and the checks pass.
