@@ -348,10 +348,6 @@ repair_design -slew_margin 0 -cap_margin 0 -verbose
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 repair_timing -hold -hold_margin $::env(FCA_HOLD_MARGIN) \
   -max_buffer_percent $::env(FCA_HOLD_BUFFER_PERCENT) -verbose
-# The incremental global route opens before the placer legalizes, so that the
-# nets of the cells that it moves get new guides too. Opened after it, as in
-# run eco-reroute, those nets kept guides that missed the moved pins.
-global_route -start_incremental
 detailed_placement
 check_placement -verbose
 
@@ -395,14 +391,16 @@ if {[info exists ::env(FCA_ECO_EDITS_ONLY)] && $::env(FCA_ECO_EDITS_ONLY)} {
   exit 0
 }
 
-# The incremental global route opened before detailed_placement closes here,
-# and routes the nets of the cells that the placer moved. Routing then runs
-# in a session of its own (eco_route.tcl), from the database written here
-# with every net's global route saved as its guides, which must reach every
-# pin.
-global_route -end_incremental
+# Every net is routed globally once more on the final placement, and the
+# routes are saved as the guides that the routing session (eco_route.tcl)
+# routes from. No net has a wire, so global_route routes them all (27 s on
+# run eco-reroute's database). An incremental global route opened before the
+# last detailed_placement and closed here left 10 nets with a pin outside
+# their guides in this stage's first run at commit e2500a0.
+global_route -congestion_iterations 30
 set stale [eco_guides::stale $block]
 if {[llength $stale]} {
+  eco_guides::describe $stale
   error "eco.tcl: [llength $stale] nets have a pin outside their guides, first [[lindex $stale 0 0] getName]"
 }
 write_db $::env(FCA_ECO_EDITS)

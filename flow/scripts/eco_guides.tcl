@@ -57,3 +57,22 @@ proc eco_guides::stale {block} {
   }
   return $result
 }
+
+# The stale nets' pins and guides, for the log
+proc eco_guides::describe {stale} {
+  foreach entry [lrange $stale 0 19] {
+    lassign $entry net iterm
+    puts "eco_guides: net [$net getName], [llength [$net getITerms]] pins, [llength [$net getGuides]] guides"
+    foreach term [$net getITerms] {
+      set box [$term getBBox]
+      set inst [$term getInst]
+      puts [format "eco_guides:   pin %s/%s (%s) at %d %d" [$inst getName] [[$term getMTerm] getName] \
+        [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      puts [format "eco_guides:   guide %s %d %d %d %d" [[$guide getLayer] getName] [$box xMin] [$box yMin] \
+        [$box xMax] [$box yMax]]
+    }
+  }
+}
