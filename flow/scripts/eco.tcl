@@ -396,7 +396,13 @@ if {[info exists ::env(FCA_ECO_EDITS_ONLY)] && $::env(FCA_ECO_EDITS_ONLY)} {
 # routes from. No net has a wire, so global_route routes them all (27 s on
 # run eco-reroute's database). An incremental global route opened before the
 # last detailed_placement and closed here left 10 nets with a pin outside
-# their guides in this stage's first run at commit e2500a0.
+# their guides in this stage's first run at commit e2500a0, and a full route
+# in its place left the same 10 at commit 59fd40d: each had a pin of a cell
+# that repair had resized or cloned, about 0.1 um inside the next gcell from
+# its guides. The global router places a pin by its access points, which
+# repair does not renew, so pin access runs again first, as in the flow's
+# global routing stage (about 4.5 minutes on 8 threads).
+pin_access
 global_route -congestion_iterations 30
 set stale [eco_guides::stale $block]
 if {[llength $stale]} {
