@@ -6,9 +6,10 @@ and its south edge toward the fabric. The SoC carries eight of these tiles, two 
 gives what the SoC must provide and what it can rely on when it places and connects the block. The pins, messages
 and registers themselves are specified in *Sabie-FCA interface specification*.
 
-The block is not signed off yet (see `Known limits`_). Every figure below names the run that made it. Run
-``eco-reroute`` is the latest build from an empty folder, and its sign-off, hand-off views and own checks come from
-the layout of its first ECO pass.
+Sign-off passes on the layout of run ``eco-guides``, but the block is not released yet (see `Known limits`_).
+Every figure below names the run that made it. Run ``eco-guides`` kept the stages before the ECO from run
+``eco-reroute``, which built them from an empty folder, and its sign-off, hand-off views and own checks come from
+its ECO's layout.
 
 
 Outline and orientation
@@ -16,7 +17,7 @@ Outline and orientation
 
 The die is 258.660 x 199.530 um (51,610 um2), a 1.3:1 rectangle, with the core 1.080 um inside each edge
 (256.500 x 197.370 um). The outline was derived from the synthesized netlist at 54% starting utilization and has
-been fixed since RTL freeze. In run ``eco-reroute`` the block held 97,093 standard cells of 16,130 um2 and ten
+been fixed since RTL freeze. In run ``eco-guides`` the block held 97,093 standard cells of 16,131 um2 and ten
 SRAM macros of 14,348 um2.
 
 Inside, port 0 takes the west half and port 1 the east half as its mirror image, each with its mesh interface under
@@ -133,8 +134,8 @@ sits directly under its own bumps. If the SoC puts any grid, redistribution laye
 and these pads, the drop there must come out of the same 3%. The SoC then gets only what the tile's signed-off
 figure leaves, and the split has to be agreed before the tile's grid is frozen.
 
-In run ``eco-reroute`` the sign-off IR check read a worst static drop of 1.33% (9.3 mV) on VDD and 1.26%
-(8.8 mV) on VSS at the workload's power, against the 2.4% limit, so the block uses a little over half of its own
+In run ``eco-guides`` the sign-off IR check read a worst static drop of 1.33% (9.3 mV) on VDD and 1.25%
+(8.7 mV) on VSS at the workload's power, against the 2.4% limit, so the block uses a little over half of its own
 budget. The drop rests on SRAM power that is an estimate, so it is an estimate too. Sign-off's power check read
 99.4 mW on the same workload (`Power reports`_), which is about 142 mA at 0.70 V, or about 14 mA for each VDD bump
 (estimate).
@@ -167,8 +168,8 @@ then time out and fence.
 
 All three clock pins are on the west edge. The ``clk_sys`` trunk runs about 129 um from its pin to root clock gates
 near the die centre, and the tree is padded so that every register of one clock sees about the same latency. In run
-``eco-reroute`` the mean ``clk_sys`` latency from the pin to the 606 port registers was 524.4 ps at the slow
-corner, 385.0 ps at the typical and 310.2 ps at the fast corner, with every port register within 28.6 ps of it. The port budgets below count from that
+``eco-guides`` the mean ``clk_sys`` latency from the pin to the 606 port registers was 530.8 ps at the slow
+corner, 388.8 ps at the typical and 312.3 ps at the fast corner, with every port register within 27.9 ps of it. The port budgets below count from that
 mean arrival (`Port budgets`_).
 
 
@@ -357,7 +358,7 @@ on one 100 MHz clock, ``scan_en`` at 1, the resets released and the functional i
 for the longest chain's length plus 8 cycles, followed by a single 1, and each ``scan_out`` must show the pattern
 delayed by its chain's length and inverted where the chain inverts. The simulation has no delays, so shift timing
 rests on the ``shift`` mode's timing at sign-off. In run ``full-signoff`` all 16 chains (23,918 flops) flushed with
-no mismatch, and again in run ``eco-reroute``.
+no mismatch, and again in runs ``eco-reroute`` and ``eco-guides``.
 
 
 Power reports
@@ -372,16 +373,16 @@ the fixed SRAM estimates and are estimates.
 * Idle is the fabric clock running with no requests and one invalidation per port every 1,000 cycles, which is how
   a parked fabric region looks to the tile.
 
-In run ``eco-reroute`` the hand-off power report gave these figures (mW, typical corner, extracted layout). The
+In run ``eco-guides`` the hand-off power report gave these figures (mW, typical corner, extracted layout). The
 project's power check (``scripts/power_ratio.py``) measures the same replay without the macros and reads idle at
-12.9% and partial load at 57.5% of full load, against limits of 15% and 60%.
+13.0% and partial load at 57.6% of full load, against limits of 15% and 60%.
 
 ==========  ==========  =========  =====  ===================  ======
 View        Clock tree  Registers  Logic  Macros (fixed)       Total
 ==========  ==========  =========  =====  ===================  ======
-full load   4.940       3.739      4.025  66.0                 78.704
-partial     3.006       2.201      2.104  66.0                 73.311
-idle        0.954       0.582      0.109  66.0                 67.645
+full load   4.946       3.740      4.031  66.0                 78.717
+partial     3.011       2.202      2.111  66.0                 73.324
+idle        0.960       0.582      0.109  66.0                 67.651
 ==========  ==========  =========  =====  ===================  ======
 
 In idle the tag macros were enabled on 0.20% of cycles and the data macros on 0.00% (RTL idle run). The sign-off
@@ -416,7 +417,7 @@ driving cells, so the top's drivers apply. They hold the block's clock latency o
 time them with propagated clocks. They give one clock-to-output per arc, the latest, and the netlist's earliest is
 up to 31 ps lower at the slow corner, so hold at the top must be checked with the netlist and its SPEF. The readback
 (``flow-handoff-check``) reads the LEF and the models in a two-block top, times the netlist with its SPEF and SDC in
-OpenSTA, and holds the models to the netlist within 2 ps on six named ports. In run ``eco-reroute`` all 52 items
+OpenSTA, and holds the models to the netlist within 2 ps on six named ports. In run ``eco-guides`` all 50 items
 passed. The SRAMs have a typical-only Liberty, to which the constraints add 10% on delay and setup, so every timing
 figure through a macro is an estimate. The mesh and fabric arcs start and end at pin registers and pass no macro.
 
@@ -424,21 +425,20 @@ figure through a macro is an estimate. The mesh and fabric arcs start and end at
 Known limits
 ------------
 
-The block is not signed off. In run ``eco-reroute`` sign-off ended open on one item, setup at the slow corner:
--6.5 ps on the tag write row, 17 endpoints, -49.5 ps in all. The ECO times the nets that it edits from their global
-routes, which read about 34 ps better than extraction, and its second pass, which would repair from extraction,
-stops in OpenROAD (RSZ-0074) before any edit. Every other check passes on that layout, and the hand-off views come
-from it.
+In run ``eco-guides`` sign-off passed every check, with setup at the slow corner +6.1 ps on the tag write row.
+That layout was not built by one ``make signoff`` from an empty build folder at one commit, which is still to run,
+and there is no release yet; the hand-off views come from that layout.
 
 Other limits that the SoC should know:
 
-* DRC ran on 104 of the die's 520 windows in run ``full-signoff``; the window count of run ``eco-reroute`` was not read.
+* DRC ran on 104 of the die's 520 windows (run ``eco-guides``), a sample that sign-off draws.
 * Equivalence with the RTL holds with ``scan_en`` at 0 only.
 * The SRAM Liberty is typical only, and SRAM power is a fixed estimate (7 mW per 256x128, 5 mW per 64x256). Every
   timing, power and IR figure that includes the macros is an estimate.
 * Each scan chain's length is not in any run record yet.
 * The ``fabr_`` pins stand 5 tracks apart (0.240 um), where the placement script aims at 6.
-* Hold passes at every corner, with little margin (+0.5 ps at the fast corner, run ``eco-reroute``).
+* Setup and hold pass at every corner with little margin: setup +6.1 ps at the slow corner and hold +2.0 ps at the
+  fast corner (run ``eco-guides``).
 
 The testbench has known limits, each given with its reason in *Sabie-FCA verification*, section "Limits of the
 bench":

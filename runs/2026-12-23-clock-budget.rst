@@ -16,7 +16,7 @@ What changed against run full-signoff
 -------------------------------------
 
 * The tree builder runs with ``-no_insertion_delay -dont_use_dummy_load``, and ``flow/scripts/cts_balance.tcl``
-  pads every subtree of one gate's registers to one target a clock, measured on the layout (``doc/plan.rst``,
+  pads every subtree of one gate's registers to one target a clock, measured on the layout (Sabie-FCA design,
   "Clock tree"). The SRAM clocks come from the nearest leaf-level net of their root gate's tree through a BUFx8 and
   are padded to 20 ps ahead of their branch's mean.
 * Global routing repairs setup to 20 ps above zero over every failing endpoint before hold, and detailed routing

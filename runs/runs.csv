@@ -29,3 +29,5 @@ date,run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-23,clock-budget-eco,2026-12-23-clock-budget.rst,eco/6_final,2.2,0,0.8,0,1584,,"ECO of commit 5d505b6 on run clock-budget-route: setup +10.1 ps on its own estimate, 122 hold buffers; its routing retry after DRT-1231 ended with 1,584 router markers; second pass crashed (fixed in e1da02b); figures from signoff --only slack,clocks,electrical (no sign-off): setup +2.2 ps SS, hold +0.8 ps SS and +1.3 ps FF, slew 295.9 ps; port skew 31.1 ps SS, clock slew 53.6 ps TT"
 2026-12-23,eco-reroute-route,2026-12-23-eco-reroute.rst,6_final,-17.8,-669,-9.2,0,0,,"flow of commit 51a4e02 (stages to the final report from commit da34bfc, identical inputs) from an empty build folder, 8 threads; global route +19.0 ps after repair to a 40 ps margin (stalled at +20.1 ps), 190 hold cells, no overflow; detailed route 0 violations (50 min); figures from the final report's extraction before the ECO"
 2026-12-23,eco-reroute-eco,2026-12-23-eco-reroute.rst,eco/6_final,-6.5,-50,0.5,0,0,16130,"first ECO pass of commit 51a4e02: setup margin 40 ps, +27.8 ps on its own estimate, 100 hold buffers, every net routed again from its guides (49.5 min, 0 markers); second pass stopped with RSZ-0074; signoff of commit 6c98e7a: OPEN, setup -6.5 ps SS (17 endpoints), hold +0.5 ps FF and +3.8 ps SS, port skew 28.6 ps, clock slew 53.6 ps, slew 289.6 ps, IR 1.33% VDD and 1.26% VSS, 26 checks pass"
+2026-12-23,eco-guides-stops,2026-12-23-eco-guides.rst,eco/edits,,,,,,,"two starts of make signoff at commits 653bf23 and 59fd40d on run eco-reroute's build folder; the ECO's first pass stopped at its own guide check before routing, 10 nets with a pin one gcell off their guides (cells resized or cloned by repair, stale access points); fixed in d139404"
+2026-12-23,eco-guides,2026-12-23-eco-guides.rst,eco/6_final,6.1,0,2.0,0,0,16131,"make signoff of commit d139404 with the stages before the ECO kept from run eco-reroute (same inputs); first ECO pass +33.4 ps on its own estimate, 100 hold buffers, every net routed again (43.2 min, 0 markers); second pass found nothing to repair; signoff PASS, 27 checks: setup +6.1 ps SS, hold +2.0 ps FF and +5.1 ps SS, port skew 27.9 ps, clock slew 53.7 ps, slew 286.4 ps, IR 1.33% VDD and 1.25% VSS; own checks 49 items pass; hand-off 50 items pass"

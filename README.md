@@ -11,11 +11,12 @@ Embedded FPGAs", sections II-B to II-F.
 The tile is implemented flat in ASAP7 as one level, `sabie_fca`, with ten SRAM macros: per port four
 `fakeram_256x128` data macros (one per way) and one `fakeram7_64x256` tag macro.
 
-<img src="runs/2026-12-23-eco-reroute.png" width="480" alt="sabie_fca after the ECO, run eco-reroute">
+<img src="runs/2026-12-23-eco-guides.png" width="480" alt="sabie_fca after the ECO, run eco-guides">
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit 1807e81, whose synthesized netlist sets the
+`signoff` passes on the layout of run `eco-guides` (**SIGNOFF PASS**). The block is not released: that layout
+was not built by one `make signoff` from an empty build folder, which is still to run (see below). RTL freeze is declared at commit 1807e81, whose synthesized netlist sets the
 outline: die 258.660 x 199.530 um (51,610 um2), core 256.500 x 197.370 um at 54% starting utilization
 (`flow/outline.mk`). Four RTL changes followed the freeze, each for a failing result:
 
@@ -26,66 +27,65 @@ outline: die 258.660 x 199.530 um (51,610 um2), core 256.500 x 197.370 um at 54%
 | 415482b | the mesh buffers, the TLB table and the response FIFO's storage sit behind the port root gates | `scripts/power_ratio.py`: idle at 25.4% of full load (limit 15%), run `clean-route` |
 | e45f6de | a system reset raises a dual-clock FIFO's reset request only once the old acknowledge has fallen | bench `test=reset_sys`: stale and repeated TO_CPU words after close `rst_sys_n` pairs (6 of 53 pairs) |
 
-Run `eco-reroute` (RTL of commit e45f6de, recorded in `runs/2026-12-23-eco-reroute.rst`) is the latest build and
-sign-off. Its flow (commit 51a4e02) ran from an empty build folder to a clean route, its first ECO pass routed clean,
-and `signoff` with the own checks ran on that layout from commit 6c98e7a. The run's checkout moved during the run
-and `make signoff` was restarted once before the ECO, each time with no change to a file that an earlier stage
-reads (the record gives the times). The figures below and `runs/signoff.csv` come from that sign-off.
+Run `eco-guides` (RTL of commit e45f6de, recorded in `runs/2026-12-23-eco-guides.rst`) is the latest build and
+sign-off, by `make signoff` at commit d139404. Its stages from synthesis to the final report were kept by their
+stamps from run `eco-reroute` (`runs/2026-12-23-eco-reroute.rst`), which built them from an empty build folder with
+the same inputs; the ECO, the hand-off views, the own checks and `signoff` ran anew. The figures below,
+`runs/signoff.csv` and the hand-off views come from that run.
 
-`signoff` ends **SIGNOFF OPEN**: 26 checks pass, and setup at the slow corner is the one open item.
+`signoff` ends **SIGNOFF PASS**: 27 checks pass, and lock (no specification folder beside that checkout), frozen,
+antenna, rebuilt, levels, faults and record have nothing to judge there. `signoff/pending` is empty.
 
 Closed: the specification and models, the RTL and its bench, coverage and mutants in CI, the constraints for `func`
-and `shift`, the flow from synthesis to GDS with a stage target each, the ECO, and on the layout of run
-`eco-reroute` these `signoff` checks: design, bench, coverage, mutants, gate-level simulation, size, equivalence
+and `shift`, the flow from synthesis to GDS with a stage target each, the ECO in two passes, and on the layout of run
+`eco-guides` every `signoff` check: design, bench, coverage, mutants, gate-level simulation, size, equivalence
 (with `scan_en` = 0), the RTL comparison, structure, crossings, placement, macros, grid, routing, power, IR drop,
-DRC, LVS, corners, parasitics, clocks (port skew and clock slew), electrical, sdc, constrained, exceptions and goals;
-hold passes at every corner in both modes. The own checks for SLVT share, clock gating, macro enables, four-state
-outputs, scan flush and the idle and partial-load power pass on that layout. The hand-off views of commit 8b2c6c8
-were written from it and read back with no failing item.
+DRC, LVS, corners, parasitics, slack (setup and hold at every corner in both modes), clocks (port skew and clock
+slew), electrical, sdc, constrained, exceptions and goals. The own checks (49 items: SLVT share, clock gating, macro
+enables, four-state outputs, scan flush, idle and partial-load power) pass on that layout. The hand-off views were
+written from it and read back: 50 items pass, none fails.
 
 Open:
 
-* timing (taken out of `signoff/pending` for the next sign-off, since a row under which nothing fails fails it):
-  setup -6.5 ps in `func` at the slow corner, 17 endpoints, -49.5 ps in all, on the
-  tag write row (`u_port0.u_pipe.c_pa[8]` to `w_row[147]`). The ECO times the nets that it edits from their global
-  routes, which read about 34 ps better than extraction even with its 40 ps margin.
-* the ECO's second pass, which would repair from the first pass's extraction, stops in OpenROAD's `repair_design`
-  with `RSZ-0074` (a global route that reaches 7 of an untouched net's 8 pins) before any edit, which stops
-  `make signoff` after the first pass. The cause was guides that the first pass saved before the placer moved
-  cells, loaded by `global_route` in place of routing; the ECO now routes globally from a database without wires
-  and checks every net's guides (commit 653bf23), which no full run has yet passed through.
-* hold at the fast corner has 0.5 ps of margin.
+* the closing rebuild: one `make signoff` from an empty build folder at one commit, whose figures the README and
+  `runs/` then carry. The flow is deterministic at a fixed thread count, so it is expected to give run `eco-guides`'
+  layout, but that has not been run.
+* release 1.0 (`signoff run signoff/sabie_fca.toml --release`, a release section here, and a rebuild from a fresh
+  clone), after that rebuild.
+* setup at the slow corner has 6.1 ps of margin, on the tag write row (`u_port0.u_pipe.c_pa[8]` to `w_row[96]`),
+  and hold at the fast corner 2.0 ps. The ECO's estimate of setup read 27 ps better than extraction.
 * the `fabr_` pins stand 5 tracks apart (0.240 um) where the placement script aims at 6, because its pitch rounds
   down in floating point; the layout is legal and the checks pass.
-* no release: the views come from a layout that is not signed off.
+* `signoff` mutants leaves 3 of 30 mutants alive in the sign-off draw (in `fca_reset_bridge`, `fca_dc_fifo` and
+  `fca_cache_pipe`); the bar of 85% is met.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_sys period, setup at the slow corner | 1.000 ns, slack >= 0 | -6.5 ps WNS, -49.5 ps TNS (open) | `signoff` timing, run `eco-reroute` |
-| hold at every corner | slack >= 0 | +0.5 ps at the fast corner, +3.8 ps at the slow one | `signoff` timing, same layout |
-| clock slew at the typical corner | at most 60 ps | 53.6 ps | `signoff` clocks, same layout |
-| port register skew | within 50 ps of the mean | 28.6 ps slow, 22.6 ps typical, 19.3 ps fast | `signoff` clocks, same layout |
-| slew at the slow corner | at most 320 ps | 289.6 ps | `signoff` electrical, same layout |
+| clk_sys period, setup at the slow corner | 1.000 ns, slack >= 0 | +6.1 ps | `signoff` slack, run `eco-guides` |
+| hold at every corner | slack >= 0 | +2.0 ps at the fast corner, +5.1 ps at the slow one | `signoff` slack, same layout |
+| clock slew at the typical corner | at most 60 ps | 53.7 ps | `signoff` clocks, same layout |
+| port register skew (`clk_sys`) | within 50 ps of the mean | 27.9 ps slow, 21.3 ps typical, 18.1 ps fast | `signoff` clocks, same layout |
+| slew at the slow corner | at most 320 ps | 286.4 ps | `signoff` electrical, same layout |
 | hit throughput per port | 1000 beats per 1000 fabric cycles | 1000 | bench `test=workload`, RTL |
 | snoop answer, mesh pin to mesh pin | at most 8 clk_sys cycles | 7 | bench `test=snoop`, RTL, fabric clocks 350 to 20 MHz |
-| SLVT cells | at most 25% | 5.1% | `scripts/slvt_share.py`, final netlist, run `eco-reroute` |
-| static IR drop | at most 2.4% | VDD 1.33% (9.3 mV), VSS 1.26% (8.8 mV) | `signoff` ir, run `eco-reroute` |
-| idle standard-cell power | at most 15% of full load | 12.9% | `scripts/power_ratio.py`, extracted layout, run `eco-reroute` |
-| partial-load standard-cell power | at most 60% of full load | 57.5% | `scripts/power_ratio.py`, same layout |
+| SLVT cells | at most 25% | 5.1% | `scripts/slvt_share.py`, final netlist, run `eco-guides` |
+| static IR drop | at most 2.4% | VDD 1.33% (9.3 mV), VSS 1.25% (8.7 mV) | `signoff` ir, run `eco-guides` |
+| idle standard-cell power | at most 15% of full load | 13.0% | `scripts/power_ratio.py`, extracted layout, run `eco-guides` |
+| partial-load standard-cell power | at most 60% of full load | 57.6% | `scripts/power_ratio.py`, same layout |
 | flops behind clock gates | at least 90% | 96.7% | `scripts/gated_share.py`, synthesized and final netlists |
-| macro enables in idle | under 1% of cycles each | 0.20% tag, 0.00% data | `scripts/macro_enables.py`, RTL idle run, run `eco-reroute` |
+| macro enables in idle | under 1% of cycles each | 0.20% tag, 0.00% data | `scripts/macro_enables.py`, RTL idle run, run `eco-guides` |
 | control outputs known after each reset (four-state) | none unknown | 0 of 17 unknown (12 of 17 before commit b58cca4) | `scripts/four_state.py`, synthesized netlist |
-| scan flush through every chain | no mismatch | 16 chains, 23,918 flops, no mismatch | `scripts/scan_flush.py`, final netlist, run `eco-reroute` |
+| scan flush through every chain | no mismatch | 16 chains, 23,918 flops, no mismatch | `scripts/scan_flush.py`, final netlist, run `eco-guides` |
 | macro area | at least 14,348 um2 | 14,348 um2 (ten macros) | `signoff` size |
-| cells | 91,000 planned, 136,500 ceiling | 82,941 logic cells (buffers and ties aside), 97,093 placed, 16,130 um2 | `signoff` size, run `eco-reroute` |
+| cells | 91,000 planned, 136,500 ceiling | 82,941 logic cells (buffers and ties aside), 97,093 placed, 16,131 um2 | `signoff` size, run `eco-guides` |
 | line and branch coverage | at least 90% | 99.3% lines, 99.0% branches | `signoff` coverage |
 | mutants caught | 85% overall, 70% in control | 27 of 30, 20 of 20 | `signoff` mutants |
 
-A clean `.ci/run` took 845 s in CI at commit acafe3e.
+A clean `.ci/run` took 871 s in CI at commit 3013ece.
 
 The cell count is far above the first estimate of 50,000, because the FIFOs and mesh buffers hold about 24,500
-flip-flops. `TLB_ENTRIES` is set to 8, the nearest accepted size (`doc/plan.rst` gives the numbers). From the freeze
-on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+flip-flops. `TLB_ENTRIES` is set to 8, the nearest accepted size (Sabie-FCA design, section "Units", gives the
+numbers). From the freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Repository
 
