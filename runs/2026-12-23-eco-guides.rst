@@ -220,4 +220,8 @@ What is open
   The ECO's estimate of setup was 27 ps better than extraction.
 * The second ECO pass's repair and routing were not exercised in this run, since the first pass left nothing to
   repair; the trial described above reached its repair but not its routing.
-* Three mutants survive the sign-off draw (above); no better test was written for them in this run.
+* Three mutants survive the sign-off draw (above). They were examined again with the mutated bench and with
+  side-by-side models of the reset bridge (80,000 pairs of ``rst_sys_n`` pulses, ``clk_fab`` from 2.857 to about
+  63 ns) and of the reply FIFO (8 seeds, about 7,600 pushes in the reset window): the first only shortens the
+  ``clk_fab`` side's reset by about a cycle, the second is equivalent at the pins, and the third delays port 1's
+  error responses by about 89 ns in the ``tlb`` run, all outside what the specification bounds. No test was added.

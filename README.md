@@ -57,7 +57,10 @@ Open:
 * the `fabr_` pins stand 5 tracks apart (0.240 um) where the placement script aims at 6, because its pitch rounds
   down in floating point; the layout is legal and the checks pass.
 * `signoff` mutants leaves 3 of 30 mutants alive in the sign-off draw (in `fca_reset_bridge`, `fca_dc_fifo` and
-  `fca_cache_pipe`); the bar of 85% is met.
+  `fca_cache_pipe`); the bar of 85% is met. None changes a result that the specification bounds at the pins: one
+  only shortens a reset by a fabric cycle, one is equivalent at the pins, and one delays error responses
+  (Sabie-FCA verification, section "Mutants"). Side-by-side simulations of the original and mutated reset bridge
+  (80,000 reset pairs) and reply FIFO (8 seeds) found no difference there.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
