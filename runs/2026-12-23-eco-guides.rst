@@ -210,6 +210,24 @@ views, typical corner, macros at their fixed figures (mW)::
    run partial:   clock tree 3.011, registers 2.202, logic 2.111, macros 66.000, total 73.324
    run idle:      clock tree 0.960, registers 0.582, logic 0.109, macros 66.000, total 67.651
 
+The release bars, as a trial
+----------------------------
+
+``signoff run signoff/sabie_fca.toml --release -j 12`` ran once on the same layout, from the project's main
+checkout at commit d139404 with this run's ``runs/signoff.csv`` in place (committed in a62d8b7) and its output in a
+folder of its own. There the specification's lock was compared and the record held to ``runs/signoff.csv``::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sabie_fca: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This is no release: the layout was not built from an empty folder. The inputs it judged, by SHA-256, so that the
+rebuild can be compared with them::
+
+   build/flow/results/asap7/sabie_fca/base/1_2_yosys.v  37482632dd0ed7702af1da7a4780cd61672fc14d04980ecb56e1637bf55a9fce
+   build/flow/results/asap7/sabie_fca/eco/6_final.odb   01e912857e493f10700409f44d5fe7611d1669acf90d11cf2afd662ab2413133
+   build/flow/results/asap7/sabie_fca/eco/6_final.gds   cef9ee2b85ae4aa458ee73c81226d77351c12253c43ca47fbd32bd24cc0e51eb
+
 What is open
 ------------
 

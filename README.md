@@ -51,7 +51,8 @@ Open:
   `runs/` then carry. The flow is deterministic at a fixed thread count, so it is expected to give run `eco-guides`'
   layout, but that has not been run.
 * release 1.0 (`signoff run signoff/sabie_fca.toml --release`, a release section here, and a rebuild from a fresh
-  clone), after that rebuild.
+  clone), after that rebuild. A trial of `--release` on run `eco-guides`' layout passed (29 checks, lock and record
+  among them), but that layout is not the rebuild.
 * setup at the slow corner has 6.1 ps of margin, on the tag write row (`u_port0.u_pipe.c_pa[8]` to `w_row[96]`),
   and hold at the fast corner 2.0 ps. The ECO's estimate of setup read 27 ps better than extraction.
 * the `fabr_` pins stand 5 tracks apart (0.240 um) where the placement script aims at 6, because its pitch rounds
