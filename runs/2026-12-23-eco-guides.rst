@@ -228,6 +228,15 @@ rebuild can be compared with them::
    build/flow/results/asap7/sabie_fca/eco/6_final.odb   01e912857e493f10700409f44d5fe7611d1669acf90d11cf2afd662ab2413133
    build/flow/results/asap7/sabie_fca/eco/6_final.gds   cef9ee2b85ae4aa458ee73c81226d77351c12253c43ca47fbd32bd24cc0e51eb
 
+A first look at the rebuild
+--------------------------
+
+A fresh clone of commit ca207ff into an empty build folder ran ``make flow-place FLOW_THREADS=8`` (15 min). Its
+``2_floorplan.odb``, ``3_place.odb`` and ``3_place.sdc`` are byte for byte those of this run's build folder. Its
+``1_2_yosys.v`` differs only in the ``src`` attributes, which name the checkout's own path (5,652 lines), so a
+netlist's SHA-256 depends on where the checkout lies while the databases built from it do not. The stages from the
+clock tree on were not rerun.
+
 What is open
 ------------
 

@@ -48,8 +48,9 @@ written from it and read back: 50 items pass, none fails.
 Open:
 
 * the closing rebuild: one `make signoff` from an empty build folder at one commit, whose figures the README and
-  `runs/` then carry. The flow is deterministic at a fixed thread count, so it is expected to give run `eco-guides`'
-  layout, but that has not been run.
+  `runs/` then carry. From a fresh clone of commit ca207ff, synthesis, floorplan and placement gave databases
+  identical to run `eco-guides`' (the netlist text differs only in source paths); the stages from the clock tree
+  on have not been rerun that way.
 * release 1.0 (`signoff run signoff/sabie_fca.toml --release`, a release section here, and a rebuild from a fresh
   clone), after that rebuild. A trial of `--release` on run `eco-guides`' layout passed (29 checks, lock and record
   among them), but that layout is not the rebuild.
