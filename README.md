@@ -16,8 +16,8 @@ The tile is implemented flat in ASAP7 as one level, `sabie_fca`, with ten SRAM m
 ## Status
 
 `signoff` passes on the layout of run `eco-guides` (**SIGNOFF PASS**). The block is not released: that layout
-was not built by one `make signoff` from an empty build folder, which is still to run (see below). RTL freeze is declared at commit 1807e81, whose synthesized netlist sets the
-outline: die 258.660 x 199.530 um (51,610 um2), core 256.500 x 197.370 um at 54% starting utilization
+was not built by one `make signoff` from an empty build folder, which is still to run (see below). RTL freeze is
+declared at commit 1807e81, whose synthesized netlist sets the outline: die 258.660 x 199.530 um (51,610 um2), core 256.500 x 197.370 um at 54% starting utilization
 (`flow/outline.mk`). Four RTL changes followed the freeze, each for a failing result:
 
 | Commit | Change | Result that asked for it |
