@@ -6,10 +6,10 @@ and its south edge toward the fabric. The SoC carries eight of these tiles, two 
 gives what the SoC must provide and what it can rely on when it places and connects the block. The pins, messages
 and registers themselves are specified in *Sabie-FCA interface specification*.
 
-Sign-off passes on the layout of run ``eco-guides``, but the block is not released yet (see `Known limits`_).
-Every figure below names the run that made it. Run ``eco-guides`` kept the stages before the ECO from run
-``eco-reroute``, which built them from an empty folder, and its sign-off, hand-off views and own checks come from
-its ECO's layout.
+This note describes release 1.0 of the block, commit 6f38c04. Every figure below names the run that made it. Run
+``clean-rebuild`` built that commit from an empty build folder with one ``make signoff``, which gave SIGNOFF PASS;
+``signoff --release`` then passed on its layout, and the hand-off views come from it. Its layout is byte for byte
+that of the earlier run ``eco-guides``.
 
 
 Outline and orientation
@@ -17,7 +17,7 @@ Outline and orientation
 
 The die is 258.660 x 199.530 um (51,610 um2), a 1.3:1 rectangle, with the core 1.080 um inside each edge
 (256.500 x 197.370 um). The outline was derived from the synthesized netlist at 54% starting utilization and has
-been fixed since RTL freeze. In run ``eco-guides`` the block held 97,093 standard cells of 16,131 um2 and ten
+been fixed since RTL freeze. In run ``clean-rebuild`` the block held 97,093 standard cells of 16,131 um2 and ten
 SRAM macros of 14,348 um2.
 
 Inside, port 0 takes the west half and port 1 the east half as its mirror image, each with its mesh interface under
@@ -134,7 +134,7 @@ sits directly under its own bumps. If the SoC puts any grid, redistribution laye
 and these pads, the drop there must come out of the same 3%. The SoC then gets only what the tile's signed-off
 figure leaves, and the split has to be agreed before the tile's grid is frozen.
 
-In run ``eco-guides`` the sign-off IR check read a worst static drop of 1.33% (9.3 mV) on VDD and 1.25%
+In run ``clean-rebuild`` the sign-off IR check read a worst static drop of 1.33% (9.3 mV) on VDD and 1.25%
 (8.7 mV) on VSS at the workload's power, against the 2.4% limit, so the block uses a little over half of its own
 budget. The drop rests on SRAM power that is an estimate, so it is an estimate too. Sign-off's power check read
 99.4 mW on the same workload (`Power reports`_), which is about 142 mA at 0.70 V, or about 14 mA for each VDD bump
@@ -168,7 +168,7 @@ then time out and fence.
 
 All three clock pins are on the west edge. The ``clk_sys`` trunk runs about 129 um from its pin to root clock gates
 near the die centre, and the tree is padded so that every register of one clock sees about the same latency. In run
-``eco-guides`` the mean ``clk_sys`` latency from the pin to the 606 port registers was 530.8 ps at the slow
+``clean-rebuild`` the mean ``clk_sys`` latency from the pin to the 606 port registers was 530.8 ps at the slow
 corner, 388.8 ps at the typical and 312.3 ps at the fast corner, with every port register within 27.9 ps of it. The port budgets below count from that
 mean arrival (`Port budgets`_).
 
@@ -322,19 +322,33 @@ The tile has full scan. Every flop is a scan flop, and the 16 chains are stitche
 clock domain and ordered by clock branch and location. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, with a
 BUFx4 at each scan pin, and no chain ends on the first stage of a synchronizer.
 
-==========  ==========================================  ===========  =====================================
-Chains      Pins                                        Clock        Flops
-==========  ==========================================  ===========  =====================================
-0 to 11     ``scan_in[11:0]``, ``scan_out[11:0]``       ``clk_sys``  19,517 in all, about 1,626 a chain
-12 to 14    ``scan_in[14:12]``, ``scan_out[14:12]``     ``clk_fab``  4,309 in all, about 1,436 a chain
-15          ``scan_in[15]``, ``scan_out[15]``           ``clk_reg``  92
-==========  ==========================================  ===========  =====================================
+=====  ===================================  ===========  =====  =============
+Chain  Pins                                 Clock        Flops  Polarity
+=====  ===================================  ===========  =====  =============
+0      ``scan_in[0]``, ``scan_out[0]``      ``clk_sys``  1,668  non-inverting
+1      ``scan_in[1]``, ``scan_out[1]``      ``clk_sys``  1,622  non-inverting
+2      ``scan_in[2]``, ``scan_out[2]``      ``clk_sys``  1,623  inverting
+3      ``scan_in[3]``, ``scan_out[3]``      ``clk_sys``  1,623  inverting
+4      ``scan_in[4]``, ``scan_out[4]``      ``clk_sys``  1,622  non-inverting
+5      ``scan_in[5]``, ``scan_out[5]``      ``clk_sys``  1,623  inverting
+6      ``scan_in[6]``, ``scan_out[6]``      ``clk_sys``  1,623  inverting
+7      ``scan_in[7]``, ``scan_out[7]``      ``clk_sys``  1,622  non-inverting
+8      ``scan_in[8]``, ``scan_out[8]``      ``clk_sys``  1,623  inverting
+9      ``scan_in[9]``, ``scan_out[9]``      ``clk_sys``  1,623  inverting
+10     ``scan_in[10]``, ``scan_out[10]``    ``clk_sys``  1,622  non-inverting
+11     ``scan_in[11]``, ``scan_out[11]``    ``clk_sys``  1,623  inverting
+12     ``scan_in[12]``, ``scan_out[12]``    ``clk_fab``  1,464  non-inverting
+13     ``scan_in[13]``, ``scan_out[13]``    ``clk_fab``  1,423  inverting
+14     ``scan_in[14]``, ``scan_out[14]``    ``clk_fab``  1,422  non-inverting
+15     ``scan_in[15]``, ``scan_out[15]``    ``clk_reg``     92  non-inverting
+=====  ===================================  ===========  =====  =============
 
-The flop counts per clock come from the clock tree stage of run ``clock-budget``, which started from the same placed
-database as run ``full-signoff``. Their sum is the 23,918 flops that the flush test shifted in run ``full-signoff``.
-Each domain is cut into chains of nearly even length at flop or synchronizer-pair boundaries, and the length of each
-chain is written by the flow but is in no run record. Each flop's inverted output drives the next scan input, so a
-chain may invert. The tester takes each chain's length and polarity from the hand-off netlist.
+The lengths and polarities are those that the flush test traced on the final netlist of run ``clean-rebuild``
+(``scripts/scan_flush.py``): 19,517 flops on ``clk_sys``, 4,309 on ``clk_fab`` and 92 on ``clk_reg``, 23,918 in
+all. Each domain is cut into chains of nearly even length at flop or synchronizer-pair boundaries. Each flop's
+inverted output drives the next scan input, so a chain may invert: an inverting chain's ``scan_out`` gives the
+complement of what entered at ``scan_in``. The tester may also take each chain's length and polarity from the
+hand-off netlist.
 
 The tester must set the block up as follows.
 
@@ -358,7 +372,7 @@ on one 100 MHz clock, ``scan_en`` at 1, the resets released and the functional i
 for the longest chain's length plus 8 cycles, followed by a single 1, and each ``scan_out`` must show the pattern
 delayed by its chain's length and inverted where the chain inverts. The simulation has no delays, so shift timing
 rests on the ``shift`` mode's timing at sign-off. In run ``full-signoff`` all 16 chains (23,918 flops) flushed with
-no mismatch, and again in runs ``eco-reroute`` and ``eco-guides``.
+no mismatch, and again in runs ``eco-reroute``, ``eco-guides`` and ``clean-rebuild``.
 
 
 Power reports
@@ -373,7 +387,7 @@ the fixed SRAM estimates and are estimates.
 * Idle is the fabric clock running with no requests and one invalidation per port every 1,000 cycles, which is how
   a parked fabric region looks to the tile.
 
-In run ``eco-guides`` the hand-off power report gave these figures (mW, typical corner, extracted layout). The
+In run ``clean-rebuild`` the hand-off power report gave these figures (mW, typical corner, extracted layout). The
 project's power check (``scripts/power_ratio.py``) measures the same replay without the macros and reads idle at
 13.0% and partial load at 57.6% of full load, against limits of 15% and 60%.
 
@@ -417,7 +431,7 @@ driving cells, so the top's drivers apply. They hold the block's clock latency o
 time them with propagated clocks. They give one clock-to-output per arc, the latest, and the netlist's earliest is
 up to 31 ps lower at the slow corner, so hold at the top must be checked with the netlist and its SPEF. The readback
 (``flow-handoff-check``) reads the LEF and the models in a two-block top, times the netlist with its SPEF and SDC in
-OpenSTA, and holds the models to the netlist within 2 ps on six named ports. In run ``eco-guides`` all 50 items
+OpenSTA, and holds the models to the netlist within 2 ps on six named ports. In run ``clean-rebuild`` all 50 items
 passed. The SRAMs have a typical-only Liberty, to which the constraints add 10% on delay and setup, so every timing
 figure through a macro is an estimate. The mesh and fabric arcs start and end at pin registers and pass no macro.
 
@@ -425,20 +439,18 @@ figure through a macro is an estimate. The mesh and fabric arcs start and end at
 Known limits
 ------------
 
-In run ``eco-guides`` sign-off passed every check, with setup at the slow corner +6.1 ps on the tag write row.
-That layout was not built by one ``make signoff`` from an empty build folder at one commit, which is still to run,
-and there is no release yet; the hand-off views come from that layout.
+In run ``clean-rebuild`` sign-off passed every check, with setup at the slow corner +6.1 ps on the tag write row,
+and ``signoff --release`` passed on the same layout; the hand-off views come from that layout.
 
 Other limits that the SoC should know:
 
-* DRC ran on 104 of the die's 520 windows (run ``eco-guides``), a sample that sign-off draws.
+* DRC ran on 104 of the die's 520 windows (run ``clean-rebuild``), a sample that sign-off draws.
 * Equivalence with the RTL holds with ``scan_en`` at 0 only.
 * The SRAM Liberty is typical only, and SRAM power is a fixed estimate (7 mW per 256x128, 5 mW per 64x256). Every
   timing, power and IR figure that includes the macros is an estimate.
-* Each scan chain's length is not in any run record yet.
 * The ``fabr_`` pins stand 5 tracks apart (0.240 um), where the placement script aims at 6.
 * Setup and hold pass at every corner with little margin: setup +6.1 ps at the slow corner and hold +2.0 ps at the
-  fast corner (run ``eco-guides``).
+  fast corner (run ``clean-rebuild``).
 
 The testbench has known limits, each given with its reason in *Sabie-FCA verification*, section "Limits of the
 bench":

@@ -31,3 +31,4 @@ date,run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-23,eco-reroute-eco,2026-12-23-eco-reroute.rst,eco/6_final,-6.5,-50,0.5,0,0,16130,"first ECO pass of commit 51a4e02: setup margin 40 ps, +27.8 ps on its own estimate, 100 hold buffers, every net routed again from its guides (49.5 min, 0 markers); second pass stopped with RSZ-0074; signoff of commit 6c98e7a: OPEN, setup -6.5 ps SS (17 endpoints), hold +0.5 ps FF and +3.8 ps SS, port skew 28.6 ps, clock slew 53.6 ps, slew 289.6 ps, IR 1.33% VDD and 1.26% VSS, 26 checks pass"
 2026-12-23,eco-guides-stops,2026-12-23-eco-guides.rst,eco/edits,,,,,,,"two starts of make signoff at commits 653bf23 and 59fd40d on run eco-reroute's build folder; the ECO's first pass stopped at its own guide check before routing, 10 nets with a pin one gcell off their guides (cells resized or cloned by repair, stale access points); fixed in d139404"
 2026-12-23,eco-guides,2026-12-23-eco-guides.rst,eco/6_final,6.1,0,2.0,0,0,16131,"make signoff of commit d139404 with the stages before the ECO kept from run eco-reroute (same inputs); first ECO pass +33.4 ps on its own estimate, 100 hold buffers, every net routed again (43.2 min, 0 markers); second pass found nothing to repair; signoff PASS, 27 checks: setup +6.1 ps SS, hold +2.0 ps FF and +5.1 ps SS, port skew 27.9 ps, clock slew 53.7 ps, slew 286.4 ps, IR 1.33% VDD and 1.25% VSS; own checks 49 items pass; hand-off 50 items pass"
+2026-12-23,clean-rebuild,2026-12-23-clean-rebuild.rst,eco/6_final,6.1,0,2.0,0,0,16131,"one make signoff of commit 6f38c04 from a fresh clone and an empty build folder (17:59 to 22:55); every database from floorplan to the ECO's final one byte for byte run eco-guides', GDS and SPEF apart from their dates; signoff PASS, 27 checks, every item as in run eco-guides; own checks 49 items pass; hand-off 50 items pass; signoff --release PASS (29 checks, lock and record among them); release 1.0"

@@ -11,13 +11,22 @@ Embedded FPGAs", sections II-B to II-F.
 The tile is implemented flat in ASAP7 as one level, `sabie_fca`, with ten SRAM macros: per port four
 `fakeram_256x128` data macros (one per way) and one `fakeram7_64x256` tag macro.
 
-<img src="runs/2026-12-23-eco-guides.png" width="480" alt="sabie_fca after the ECO, run eco-guides">
+<img src="runs/2026-12-23-eco-guides.png" width="480" alt="sabie_fca after the ECO, runs eco-guides and clean-rebuild (the same picture)">
 
-## Status
+## Release 1.0
 
-`signoff` passes on the layout of run `eco-guides` (**SIGNOFF PASS**). The block is not released: that layout
-was not built by one `make signoff` from an empty build folder, which is still to run (see below). RTL freeze is
-declared at commit 1807e81, whose synthesized netlist sets the outline: die 258.660 x 199.530 um (51,610 um2), core 256.500 x 197.370 um at 54% starting utilization
+Release 1.0 is commit 6f38c04 (tag `v1.0`). Run `clean-rebuild` (`runs/2026-12-23-clean-rebuild.rst`) cloned that
+commit, made an empty build folder and ran one `make signoff FLOW_THREADS=8 FLOW_ROUTE_THREADS=8
+SIGNOFF_ARGS="--record -j 12"`, which built every stage from the RTL to the hand-off views and ended **SIGNOFF
+PASS**. `signoff run signoff/sabie_fca.toml --release` then passed on that layout, with the specification's lock
+compared and the record held to `runs/signoff.csv`: 29 checks passed, and frozen, antenna, rebuilt, levels and
+faults had nothing to judge. The figures below, `runs/signoff.csv` and the hand-off views come from that run at
+commit 6f38c04; later commits change only the records, this README and the integration notes. Every database from
+the floorplan to the final one is byte for byte that of run `eco-guides` (`runs/2026-12-23-eco-guides.rst`), and the
+GDS and SPEF differ from it only in their dates.
+
+The RTL is that of commit e45f6de. RTL freeze is declared at commit 1807e81, whose synthesized netlist sets the
+outline: die 258.660 x 199.530 um (51,610 um2), core 256.500 x 197.370 um at 54% starting utilization
 (`flow/outline.mk`). Four RTL changes followed the freeze, each for a failing result:
 
 | Commit | Change | Result that asked for it |
@@ -27,35 +36,24 @@ declared at commit 1807e81, whose synthesized netlist sets the outline: die 258.
 | 415482b | the mesh buffers, the TLB table and the response FIFO's storage sit behind the port root gates | `scripts/power_ratio.py`: idle at 25.4% of full load (limit 15%), run `clean-route` |
 | e45f6de | a system reset raises a dual-clock FIFO's reset request only once the old acknowledge has fallen | bench `test=reset_sys`: stale and repeated TO_CPU words after close `rst_sys_n` pairs (6 of 53 pairs) |
 
-Run `eco-guides` (RTL of commit e45f6de, recorded in `runs/2026-12-23-eco-guides.rst`) is the latest build and
-sign-off, by `make signoff` at commit d139404. Its stages from synthesis to the final report were kept by their
-stamps from run `eco-reroute` (`runs/2026-12-23-eco-reroute.rst`), which built them from an empty build folder with
-the same inputs; the ECO, the hand-off views, the own checks and `signoff` ran anew. The figures below,
-`runs/signoff.csv` and the hand-off views come from that run.
-
-`signoff` ends **SIGNOFF PASS**: 27 checks pass, and lock (no specification folder beside that checkout), frozen,
-antenna, rebuilt, levels, faults and record have nothing to judge there. `signoff/pending` is empty.
+In `make signoff`, `signoff` ended **SIGNOFF PASS** with 27 checks passing; lock (no specification folder beside
+the clone), frozen, antenna, rebuilt, levels, faults and record had nothing to judge there. `signoff/pending` is
+empty.
 
 Closed: the specification and models, the RTL and its bench, coverage and mutants in CI, the constraints for `func`
 and `shift`, the flow from synthesis to GDS with a stage target each, the ECO in two passes, and on the layout of run
-`eco-guides` every `signoff` check: design, bench, coverage, mutants, gate-level simulation, size, equivalence
+`clean-rebuild` every `signoff` check: design, bench, coverage, mutants, gate-level simulation, size, equivalence
 (with `scan_en` = 0), the RTL comparison, structure, crossings, placement, macros, grid, routing, power, IR drop,
 DRC, LVS, corners, parasitics, slack (setup and hold at every corner in both modes), clocks (port skew and clock
-slew), electrical, sdc, constrained, exceptions and goals. The own checks (49 items: SLVT share, clock gating, macro
-enables, four-state outputs, scan flush, idle and partial-load power) pass on that layout. The hand-off views were
-written from it and read back: 50 items pass, none fails.
+slew), electrical, sdc, constrained, exceptions and goals, and with `--release` lock and record. The own checks (49
+items: SLVT share, clock gating, macro enables, four-state outputs, scan flush, idle and partial-load power) pass on
+that layout. The hand-off views were written from it and read back: 50 items pass, none fails.
 
-Open:
+Open, and known limits of release 1.0:
 
-* the closing rebuild: one `make signoff` from an empty build folder at one commit, whose figures the README and
-  `runs/` then carry. From a fresh clone of commit ca207ff, synthesis, floorplan and placement gave databases
-  identical to run `eco-guides`' (the netlist text differs only in source paths); the stages from the clock tree
-  on have not been rerun that way.
-* release 1.0 (`signoff run signoff/sabie_fca.toml --release`, a release section here, and a rebuild from a fresh
-  clone), after that rebuild. A trial of `--release` on run `eco-guides`' layout passed (29 checks, lock and record
-  among them), but that layout is not the rebuild.
 * setup at the slow corner has 6.1 ps of margin, on the tag write row (`u_port0.u_pipe.c_pa[8]` to `w_row[96]`),
   and hold at the fast corner 2.0 ps. The ECO's estimate of setup read 27 ps better than extraction.
+* the ECO's second pass found nothing to repair in this run, so its repair and routing were not exercised here.
 * the `fabr_` pins stand 5 tracks apart (0.240 um) where the placement script aims at 6, because its pitch rounds
   down in floating point; the layout is legal and the checks pass.
 * `signoff` mutants leaves 3 of 30 mutants alive in the sign-off draw (in `fca_reset_bridge`, `fca_dc_fifo` and
@@ -63,30 +61,34 @@ Open:
   only shortens a reset by a fabric cycle, one is equivalent at the pins, and one delays error responses
   (Sabie-FCA verification, section "Mutants"). Side-by-side simulations of the original and mutated reset bridge
   (80,000 reset pairs) and reply FIFO (8 seeds) found no difference there.
+* DRC ran on 104 of the die's 520 windows, a sample that `signoff` draws; equivalence holds with `scan_en` at 0;
+  the SRAM Liberty is typical only and SRAM power a fixed estimate; no test pattern set has been generated.
+
+The targets, with the figures of run `clean-rebuild` at commit 6f38c04:
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_sys period, setup at the slow corner | 1.000 ns, slack >= 0 | +6.1 ps | `signoff` slack, run `eco-guides` |
+| clk_sys period, setup at the slow corner | 1.000 ns, slack >= 0 | +6.1 ps | `signoff` slack, run `clean-rebuild` |
 | hold at every corner | slack >= 0 | +2.0 ps at the fast corner, +5.1 ps at the slow one | `signoff` slack, same layout |
 | clock slew at the typical corner | at most 60 ps | 53.7 ps | `signoff` clocks, same layout |
 | port register skew (`clk_sys`) | within 50 ps of the mean | 27.9 ps slow, 21.3 ps typical, 18.1 ps fast | `signoff` clocks, same layout |
 | slew at the slow corner | at most 320 ps | 286.4 ps | `signoff` electrical, same layout |
 | hit throughput per port | 1000 beats per 1000 fabric cycles | 1000 | bench `test=workload`, RTL |
 | snoop answer, mesh pin to mesh pin | at most 8 clk_sys cycles | 7 | bench `test=snoop`, RTL, fabric clocks 350 to 20 MHz |
-| SLVT cells | at most 25% | 5.1% | `scripts/slvt_share.py`, final netlist, run `eco-guides` |
-| static IR drop | at most 2.4% | VDD 1.33% (9.3 mV), VSS 1.25% (8.7 mV) | `signoff` ir, run `eco-guides` |
-| idle standard-cell power | at most 15% of full load | 13.0% | `scripts/power_ratio.py`, extracted layout, run `eco-guides` |
+| SLVT cells | at most 25% | 5.1% | `scripts/slvt_share.py`, final netlist, run `clean-rebuild` |
+| static IR drop | at most 2.4% | VDD 1.33% (9.3 mV), VSS 1.25% (8.7 mV) | `signoff` ir, run `clean-rebuild` |
+| idle standard-cell power | at most 15% of full load | 13.0% | `scripts/power_ratio.py`, extracted layout, run `clean-rebuild` |
 | partial-load standard-cell power | at most 60% of full load | 57.6% | `scripts/power_ratio.py`, same layout |
 | flops behind clock gates | at least 90% | 96.7% | `scripts/gated_share.py`, synthesized and final netlists |
-| macro enables in idle | under 1% of cycles each | 0.20% tag, 0.00% data | `scripts/macro_enables.py`, RTL idle run, run `eco-guides` |
+| macro enables in idle | under 1% of cycles each | 0.20% tag, 0.00% data | `scripts/macro_enables.py`, RTL idle run, run `clean-rebuild` |
 | control outputs known after each reset (four-state) | none unknown | 0 of 17 unknown (12 of 17 before commit b58cca4) | `scripts/four_state.py`, synthesized netlist |
-| scan flush through every chain | no mismatch | 16 chains, 23,918 flops, no mismatch | `scripts/scan_flush.py`, final netlist, run `eco-guides` |
+| scan flush through every chain | no mismatch | 16 chains, 23,918 flops, no mismatch | `scripts/scan_flush.py`, final netlist, run `clean-rebuild` |
 | macro area | at least 14,348 um2 | 14,348 um2 (ten macros) | `signoff` size |
-| cells | 91,000 planned, 136,500 ceiling | 82,941 logic cells (buffers and ties aside), 97,093 placed, 16,131 um2 | `signoff` size, run `eco-guides` |
+| cells | 91,000 planned, 136,500 ceiling | 82,941 logic cells (buffers and ties aside), 97,093 placed, 16,131 um2 | `signoff` size, run `clean-rebuild` |
 | line and branch coverage | at least 90% | 99.3% lines, 99.0% branches | `signoff` coverage |
 | mutants caught | 85% overall, 70% in control | 27 of 30, 20 of 20 | `signoff` mutants |
 
-A clean `.ci/run` took 871 s in CI at commit 3013ece.
+A clean `.ci/run` took 847 s in CI at commit 6f38c04.
 
 The cell count is far above the first estimate of 50,000, because the FIFOs and mesh buffers hold about 24,500
 flip-flops. `TLB_ENTRIES` is set to 8, the nearest accepted size (Sabie-FCA design, section "Units", gives the
