@@ -29,7 +29,11 @@ Clock         Period                                  Serves
 
 Every mesh and fabric input is registered at the pin, and every output comes from a register. An output pin register
 loads only when a message is sent, and in a cycle with ``*_valid`` low the other outputs still show the previous
-message. While a reset that reaches them is asserted, and until the first message after it, these outputs are 0.
+message. A reset that reaches these outputs sets them to 0 by the third edge of their own clock after it is asserted,
+and they stay 0 until the first message after the reset. For ``rst_sys_n`` the fabric and register outputs are 0 by
+the fifth ``clk_fab`` edge and the fourth ``clk_reg`` edge. Each domain takes two cycles to synchronize its reset
+before its pin registers clear, and ``rst_sys_n`` reaches ``clk_fab`` and ``clk_reg`` three ``clk_sys`` cycles later
+than ``clk_sys``. Those 3 ns can pass two ``clk_fab`` edges at 350 MHz, or one ``clk_reg`` edge.
 
 
 Ports
@@ -274,14 +278,19 @@ FAULT_INFO[8]), and FAULT_VA and FAULT_INFO capture the VPN, op and id. Software
 Retry clears the pending bit and translates the request again, which may fault again and capture anew. Abort clears
 the pending bit, drops the request and returns an error response with its id and line address.
 
+A TLB write sends no invalidation, so a soft cache can go on holding the old page's data under a remapped VPN.
+Before software remaps a VPN that the fabric has used, it has the fabric stop using that VPN and drop its soft-cache
+lines of it, or it resets the fabric.
+
 Invalidation forwarding and synonyms
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each cache line keeps the VPN through which it was last accessed. With invalidation forwarding on (CTRL), every line
 that leaves the cache sends "invalidate line" with its stored VPN and set index. A line leaves on INV, on FWD_GETM
 and on eviction, and a DATA_S fill that is used once (`Where requests meet`_) counts as leaving. A synonym hit
-retires the old virtual line in the same way. A downgrade by FWD_GETS keeps the line and sends nothing. With
-forwarding off, nothing is sent.
+retires the old virtual line in the same way. A store that finds the line in S through another VPN retires the stored
+VPN in the same way before it fetches ownership, and the line takes the store's VPN. A downgrade by FWD_GETS keeps
+the line and sends nothing. With forwarding off, nothing is sent.
 
 A hit (load or store) whose stored VPN differs from the request's VPN is a synonym. The port sends "invalidate line"
 for the old VPN and set (when forwarding is on), stores the new VPN, and then answers the request. The synonym
@@ -310,7 +319,8 @@ an error response in these cases:
 
 * The request has bad parity. Parity is checked before translation, so such a request never faults, and it fences
   both ports with ERROR code 1 (port 0) or 2 (port 1).
-* The port is disabled in CTRL. Both ports are disabled after ``rst_sys_n``.
+* The port is disabled in CTRL. Such a request is not translated and never faults. Both ports are disabled after
+  ``rst_sys_n``.
 * The tile is fenced.
 * The request was aborted after a page fault.
 
@@ -345,14 +355,21 @@ Up   Message                            Credit needed
 
 The reply channel carries ``fabr_reply_seq`` and ``fabr_reply_data`` for soft-register accesses. A soft access
 toggles the sequence bit each time one is sent, starting from 0 after ``rst_sys_n`` or ``rst_fab_n``, and the fabric
-returns the bit with the reply. A reply whose bit does not match the pending access, or that comes with no access
-pending, is dropped without error.
+returns the bit with the reply. A reply with good parity whose bit does not match the pending access, or that comes
+with no access pending, is dropped without error.
 
 The fabric starts, after reset, with 8 CPU-bound FIFO credits and 255 token credits for each FIFO index, and the
-tile with 8 fabric-bound FIFO credits for each. A push without credit is a CPU-bound push to a FIFO that already
-holds 8 words, a token push to a count of 255, or a fabric-bound credit return that would take the credits above 8.
-Such a message is dropped and fences with ERROR code 5. An up message or reply with bad parity is dropped and fences
-with ERROR code 6 or 3. While fenced, the up and reply channels are still received and checked.
+tile with 8 fabric-bound FIFO credits for each. The register channels leave reset at most 9 ``clk_fab`` cycles after
+``rst_fab_n`` rises and 14 after ``rst_sys_n``, for a reset asserted while they are out of reset, and
+``fabN_req_ready`` rises no later. Until then register accesses behave as during the reset (`Resets`_). The fabric
+must send nothing on the up and reply channels before the first cycle with ``fabN_req_ready`` high, because the tile
+drops such a message, together with the credit it took.
+
+A push without credit is a CPU-bound push to a FIFO that already holds 8 words, a token push to a count of 255, or a
+fabric-bound credit return that would take the credits above 8. Such a message is dropped and fences with ERROR
+code 5. An up message with bad parity is dropped and fences with ERROR code 6. A reply with bad parity is dropped and
+fences with ERROR code 3, whether or not an access is pending. While fenced, the up and reply channels are still
+received and checked.
 
 
 Register port
@@ -512,7 +529,7 @@ been sent and is held in ``clk_sys`` with its timeout count stopped while any fa
 resumes where it stopped. The driver repeats the same access (same address and direction, write data ignored) to
 collect it:
 
-* If the reply has arrived, the repeat returns it.
+* If the reply has arrived, the repeat returns it, even while a fault is pending.
 * If a fault is still pending, the repeat returns code 4 again.
 * Otherwise the repeat waits for the reply under the usual timeout.
 
@@ -584,7 +601,10 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset. The first access after a reset ends (for example
 ``reg_req`` high in the first ``clk_reg`` cycle after ``rst_reg_n`` rises) is held off by the handshake or by
-``fabN_req_ready``, and is not lost.
+``fabN_req_ready``, and is not lost. The mesh link and the up and reply channels have no such hold-off, so their
+senders wait instead. The tile's ``clk_sys`` logic leaves reset two cycles after ``rst_sys_n`` rises, and a flit that
+is valid on ``meshN_rx_*`` before then is lost with its credit. The mesh stop sends no flit before the third
+``clk_sys`` cycle after ``rst_sys_n`` rises. The fabric waits as given in `Register channels to the fabric`_.
 
 .. list-table::
    :header-rows: 1
@@ -601,13 +621,16 @@ No port accepts a transfer while the logic behind it is in reset. The first acce
    * - ``rst_fab_n``
      - Both sides of every fabric FIFO (request, response and register channels) are cleared. Messages to the fabric
        are dropped, and requests not yet handed on from the TLB stage are dropped, a request stopped by a page fault
-       included (its fault clears, FAULT_VA and FAULT_INFO keep their values). Requests already handed on finish into
-       the cache, stores included, and their responses are dropped. Snoops go on. Shadow FIFOs, token counts and
-       credits return to their reset values, and plain registers keep their values. Down messages are dropped until
-       the channel is out of reset. A plain write or FIFO push in that time is acknowledged and lost. A pending
-       soft access ends with code 3 and no fence, a soft access that starts during the reset returns code 3 at once,
-       and "stale reply outstanding" clears. The fence and ERROR are kept. ``fabN_req_ready`` and the fabric outputs
-       stay low until both sides of each FIFO are out of reset and each side has seen the other's reset end.
+       included. Its fault clears, so FAULT_INFO[8] and IRQ_STATUS bit N read 0, and FAULT_VA and the rest of
+       FAULT_INFO keep their values. Requests already handed on finish into the cache, stores included, and their
+       responses are dropped. Snoops go on. Shadow FIFOs, token counts and credits return to their reset values, and
+       plain registers keep their values. Whether a TO_FABRIC, TO_CPU, TOKEN or TO_CPU_COUNT read that overlaps the
+       reset sees its FIFO or count before or after this clear is free. Down messages are dropped until the register
+       channels leave reset, as given in `Register channels to the fabric`_. A plain write or FIFO push before then
+       is acknowledged and sends nothing. The plain register still takes the value, and a push spends no credit. A
+       pending soft access ends with code 3 and no fence, a soft access that starts during the reset returns code 3
+       at once, and "stale reply outstanding" clears. The fence and ERROR are kept. ``fabN_req_ready`` and the fabric
+       outputs stay low until both sides of each FIFO are out of reset and each side has seen the other's reset end.
    * - ``rst_reg_n``
      - The register front end is reset and ``reg_ack`` and ``reg_irq`` are low. An access in flight is abandoned with
        no acknowledge, and it may or may not have been performed. The ``clk_sys`` side returns to idle before the port
@@ -733,8 +756,9 @@ priority. "Forwarding on" means the port's invalidation forwarding bit in CTRL.
 Revisions
 ---------
 
-Revision 2 is a functional change made on the layout of release 1.0. It adds the software fence and corrects two
-cases of request handling that revision 1 does not meet. Software tells the two apart by ID.
+Revision 2 is a functional change made on the layout of release 1.0. It adds the software fence and corrects the
+cases of request handling, snooping and register access below, which revision 1 does not meet. Software tells the
+two apart by ID.
 
 .. list-table::
    :header-rows: 1
@@ -755,6 +779,25 @@ cases of request handling that revision 1 does not meet. Software tells the two 
 
        An error response (for a request refused while fenced, with bad parity, on a disabled port or aborted after
        a page fault) can overtake the load data of an earlier miss to the same line.
+
+       When two valid TLB entries hold the same VPN, the request takes the OR of their PPNs and of their R and W
+       bits, not those of the lower index.
+
+       The port enable is taken when a request enters the TLB stage. A request held there by a page fault, or
+       waiting to be handed on, across a CTRL write follows the old enable, so one retried after its port was
+       disabled executes.
+
+       An INV that arrives during the DATA_S fill of the port's GETS, after the first beat, sends "invalidate line"
+       for the line ahead of the load data as well as after it.
+
+       A plain write, a FIFO push or a soft access that waits for room on the down channel ends with code 3 once
+       TIMEOUT runs out.
+
+       The reply FIFO has 2 entries, and a reply that comes right after two other replies in consecutive
+       ``clk_fab`` cycles can be lost. The access then times out.
+
+       A soft access sent in the cycle in which ``rst_reg_n`` reaches the register block is not abandoned. It times
+       out and fences the tile with ERROR 4.
    * - 2
      - 1.1
      - 0x5FCA0002

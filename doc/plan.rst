@@ -254,10 +254,18 @@ Invalidations do not wait. One that finds no free unreserved slot sets a sticky 
 comes first. Without this, a burst of snoops during a stream would stall D behind the fabric and break the snoop
 bound.
 
-The register block uses three more dual-clock FIFOs in the same style: down (8 entries, 49 bits), up (8 entries, 35
-bits) and reply (4 entries, 33 bits). The up and reply channels have no ready. Their ``clk_sys`` sides pop every
-cycle, faster than ``clk_fab`` can push, and they do not fill in functional mode. Each shadow FIFO has credits both
-ways and soft-register replies have a channel to themselves, and a full FIFO cannot hold a reply back.
+The register block uses three more dual-clock FIFOs in the same style: down (2 entries, 49 bits), up (8 entries, 36
+bits) and reply (4 entries and a head register, 34 bits). An access pushes at most one down message and waits for
+room while the down FIFO is full, with no timeout, since the fabric side drains one message per ``clk_fab`` cycle. So
+two entries only limit the rate of back-to-back writes.
+
+The up and reply channels have no ready, and a message can come in every ``clk_fab`` cycle. Their ``clk_sys`` sides
+pop faster than ``clk_fab`` can push, so what sizes them is the loop from a push to the write side seeing the slot
+free again. At 350 MHz, with both pointer crossings inside their 1 ns bound, that is at most 3 ``clk_fab`` cycles, or
+4 when the pop waits one ``clk_sys`` cycle for the register block's clock gate. The up FIFO needs 5 entries and has
+8. The reply FIFO moves each reply into a head register on the ungated ``clk_sys``, which takes the gate out of the
+loop, so 4 entries are enough and neither FIFO fills in functional mode. Each shadow FIFO has credits both ways and
+soft-register replies have a channel to themselves, and a full FIFO cannot hold a reply back.
 
 
 Register block
@@ -349,15 +357,15 @@ Floorplan
 The outline is derived from the area at 54% starting utilization (cells and macros over the core) on a 1.3:1
 landscape rectangle.
 
-==============================================================  ===================  ==========
-Quantity                                                        Value                Basis
-==============================================================  ===================  ==========
-standard cells, 90,327 after synthesis                          12,967.9 um2         netlist
-macros, 8 x 1,404.5 + 2 x 1,556.1                               14,348.0 um2         LEF
-core at 54%, 27,315.9 / 0.54                                    50,585 um2           derived
-1.3:1 rectangle, snapped to the row and site grid               256.500 x 197.370 um derived
-die, with 1.08 um from the core to each edge                    258.660 x 199.530 um fixed
-==============================================================  ===================  ==========
+==============================================================  ======================  ==========
+Quantity                                                        Value                   Basis
+==============================================================  ======================  ==========
+standard cells, 90,327 after synthesis                          12,967.9 um2            netlist
+macros, 8 x 1,404.5 + 2 x 1,556.1                               14,348.0 um2            LEF
+core at 54%, 27,315.9 / 0.54                                    50,585 um2              derived
+1.3:1 rectangle, snapped to the row and site grid               256.500 x 197.370 um    derived
+die, with 1.08 um from the core to each edge                    258.660 x 199.530 um    fixed
+==============================================================  ======================  ==========
 
 The first estimate of the cells (6,900 um2) was far too low, because the FIFOs and mesh buffers hold about 24,500
 flops. The outline above comes from the synthesized netlist of the frozen RTL (``flow/scripts/outline.py`` writes

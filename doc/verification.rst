@@ -180,6 +180,44 @@ analysis uses.
        holds, slow credits, home delays and fabric clock changes at random times.
      - the whole protocol at random
 
+Release 1.1 adds these sequences to the runs above, in the bench patch of the ECO. Each one fails on the RTL of
+revision 2 without the correction that the Revisions table of *Sabie-FCA interface specification* describes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Run
+     - Sequence
+     - What it checks
+   * - tlb
+     - ``tlb_duplicate_vpn``
+     - Two valid entries with one VPN at index pairs 5 and 7, 0 and 1, 2 and 6, 6 and 7 on both ports. A load
+       sends one GETS, for the lower entry's frame, and a store through a lower entry with R only faults although
+       the higher entry has W.
+   * - tlb
+     - ``tlb_retry_disabled``
+     - A load stopped by a page fault with two requests behind it, then CTRL disables its port (0x32 and 0x22 on
+       port 0, 0x31 and 0x11 on port 1) and the fault is retried. All three requests get error responses.
+   * - races
+     - ``race_inv_in_fill``
+     - INV valid 0 to 8 ``clk_sys`` cycles after the first DATA_S flit of the port's GETS, both ports. The fabric
+       gets the load data and then one "invalidate line" for the line.
+   * - regs
+     - ``queued_writes``
+     - Forty plain writes and pushes back to back with ``clk_fab`` at 20 MHz and TIMEOUT 1, 5 and 40. Every write
+       is acknowledged without error.
+   * - fence
+     - ``soft_reply_behind_drops``
+     - Two replies that must be dropped (wrong seq, bad parity, both) and then the right one in three consecutive
+       ``clk_fab`` cycles, at 2.857 and 50 ns. The read returns the third reply's data, and only a bad parity
+       fences (ERROR 3).
+   * - reset_reg
+     - ``reg_reset_in_soft``
+     - ``rst_reg_n`` at ten positions 9 to 13 cycles after ``reg_req`` of a soft read or write, held 2 to 5
+       ``clk_reg`` cycles, TIMEOUT 400 and no reply. A sent access leaves no fence and ERROR 0, and the next soft
+       access gets code 5. One that was not sent leaves nothing.
+
 Model counterexamples
 ---------------------
 
@@ -245,7 +283,10 @@ Limits of the bench
   seen.
 - The snoop bound is measured only for snoops sent by a test to a port known to be quiet. Snoops sent for the other
   cache during traffic are checked for their answer and data, not for their latency.
-- The reset latency of the outputs is not specified, and the bench allows 4 cycles of the output's clock.
+- The bench allows 4 cycles of the output's clock for an output to clear after a reset is asserted. The
+  specification gives the third edge for a domain's own reset, which the bench does not hold to, and for
+  ``rst_sys_n`` the fifth ``clk_fab`` edge. So above about 333 MHz a correct tile can fail the bench, at the rare
+  ``clk_fab`` phase in which ``rst_sys_n`` reaches ``clk_fab`` two edges after ``clk_sys``. No run has met it.
 - A store with an all-zero mask, or one that rewrites the bytes already there, cannot be seen in the data, so the
   bench accepts it in or out of data returned before its ack.
 - Stores of one port behind a request stopped by a page fault must not go to the faulting request's line, since the
@@ -354,7 +395,7 @@ line changed for the system reset: control mutant 108 is now in ``fca_reg_contro
        bridge alone (100,000 random pairs of ``rst_sys_n`` pulses, ``clk_fab`` periods of 2.857 to 63 ns, not kept
        in the repository) found no pair that the original or the changed bridge missed, while a bridge that ignores
        the echo missed 2,092 of 4,000. Two echo cycles would be enough for the two-flop synchronizer, and the
-       specification gives no reset latency. A changed copy run beside the tile on the same inputs matches it at
+       specification bounds the time to leave reset only from above, which an earlier release meets. A changed copy run beside the tile on the same inputs matches it at
        every pin in all twelve runs.
    * - ``fca_dc_fifo``: the reply FIFO takes a push while its own reset request is waiting for the acknowledge
        (``!write_request`` tied to 1 in ``write_active``)

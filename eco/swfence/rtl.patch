@@ -1,5 +1,5 @@
 diff --git a/rtl/fca_cache_pipe.sv b/rtl/fca_cache_pipe.sv
-index 185bfec..1242211 100644
+index 185bfec..87b4b50 100644
 --- a/rtl/fca_cache_pipe.sv
 +++ b/rtl/fca_cache_pipe.sv
 @@ -87,6 +87,7 @@ module fca_cache_pipe (
@@ -10,7 +10,15 @@ index 185bfec..1242211 100644
    input  logic         wb_hit,
    input  logic         wb_busy,
    input  logic [1:0]   victim_way,
-@@ -338,6 +339,7 @@ module fca_cache_pipe (
+@@ -96,6 +97,7 @@ module fca_cache_pipe (
+   output logic         c_hit,
+   output logic [1:0]   c_hit_state,
+   input  logic         snoop_park,
++  input  logic         snoop_once,
+   input  logic [3:0]   snoop_answer,
+   input  logic         snoop_dirty,
+   input  logic [1:0]   snoop_state,
+@@ -338,6 +340,7 @@ module fca_cache_pipe (
    logic         parked_go;
  
    logic         c_reject;
@@ -18,7 +26,7 @@ index 185bfec..1242211 100644
  
    // A changed row about to leave C must find the buffer free in the next cycle, so no tag read may follow it then.
    assign twb_drain = twb_valid && !(t_valid && t_tag_read);
-@@ -368,6 +370,10 @@ module fca_cache_pipe (
+@@ -368,6 +371,10 @@ module fca_cache_pipe (
                      && tx2_room >= (snoop_forward ? 3'd4 : 3'd1);
    assign parked_go = parked_valid && !snoop_hold && !tag_block && tx2_room >= 3'd4;
  
@@ -29,7 +37,7 @@ index 185bfec..1242211 100644
    always_comb begin
      a_issue = 1'b0;
      a_kind = K_FABRIC;
-@@ -468,7 +474,7 @@ module fca_cache_pipe (
+@@ -468,7 +475,7 @@ module fca_cache_pipe (
        a_pa = {wb_line, 2'd0};
        a_way = wb_way;
        a_putm = 1'b1;
@@ -38,8 +46,20 @@ index 185bfec..1242211 100644
        a_issue = 1'b1;
        a_kind = K_FABRIC;
        a_tag_read = !fq_error[fq_next];
+@@ -869,8 +876,10 @@ module fca_cache_pipe (
+       w_write <= c_write;
+       w_row <= new_row;
+       w_changed <= change;
++      // An INV that meets the line's outstanding GETS sends nothing here, even when fill beat 0 has installed the
++      // row. Its MSHR is marked invalidated, and the replay sends the use-once invalidation after the load data.
+       w_inval <= (f_evict || (f_hit && f_synonym) || (k_fabric && f_alloc && hit_any && f_synonym)
+-                  || (k_snoop && !snoop_park && hit_any && snoop_state == ST_I));
++                  || (k_snoop && !snoop_park && !snoop_once && hit_any && snoop_state == ST_I));
+       w_inval_addr <= f_evict ? {row_vpn[victim_way], c_set} : {hit_vpn, c_set};
+       w_ack <= k_snoop && !snoop_park && !snoop_dirty;
+       w_ack_op <= snoop_answer;
 diff --git a/rtl/fca_coherence.sv b/rtl/fca_coherence.sv
-index c4496d3..533fc35 100644
+index c4496d3..894a482 100644
 --- a/rtl/fca_coherence.sv
 +++ b/rtl/fca_coherence.sv
 @@ -55,6 +55,7 @@ module fca_coherence (
@@ -50,7 +70,15 @@ index c4496d3..533fc35 100644
    output logic         wb_hit,
    output logic         wb_busy,
    output logic [1:0]   victim_way,
-@@ -162,6 +163,7 @@ module fca_coherence (
+@@ -64,6 +65,7 @@ module fca_coherence (
+   input  logic         c_hit,
+   input  logic [1:0]   c_hit_state,
+   output logic         snoop_park,
++  output logic         snoop_once,
+   output logic [3:0]   snoop_answer,
+   output logic         snoop_dirty,
+   output logic [1:0]   snoop_state,
+@@ -162,6 +164,7 @@ module fca_coherence (
  
    assign mshr_hit = |line_match;
    assign mshr_free = !(&m_valid);
@@ -58,6 +86,23 @@ index c4496d3..533fc35 100644
    assign wb_hit = wb_valid && wb_line == c_line;
    assign wb_busy = wb_valid;
    assign mshr_invalidated = m_invalidated[c_mshr];
+@@ -216,6 +219,16 @@ module fca_coherence (
+   assign snoop_park = c_snoop && forward && mshr_hit;
+   assign snoop_dirty = forward && found == ST_M;
+ 
++  // load MSHR ahead of its replay
++  logic [3:0] load_waiting;
++
++  always_comb begin
++    for (int i = 0; i < 4; i++)
++      load_waiting[i] = line_match[i] && !m_getm[i] && m_state[i] != M_PARKED;
++  end
++
++  assign snoop_once = c_snoop && |load_waiting;
++
+   always_comb begin
+     if (!forward) begin
+       snoop_answer = OP_INV_ACK;
 diff --git a/rtl/fca_fence.sv b/rtl/fca_fence.sv
 index 3d16d90..bfeec6e 100644
 --- a/rtl/fca_fence.sv
@@ -100,7 +145,7 @@ index 3d16d90..bfeec6e 100644
          first_cause = 4'(i);
        end
 diff --git a/rtl/fca_port.sv b/rtl/fca_port.sv
-index 65389a0..640be11 100644
+index 65389a0..2a56771 100644
 --- a/rtl/fca_port.sv
 +++ b/rtl/fca_port.sv
 @@ -313,6 +313,7 @@ module fca_port #(
@@ -111,7 +156,15 @@ index 65389a0..640be11 100644
    logic         wb_hit;
    logic         wb_busy;
    logic [1:0]   victim_way;
-@@ -421,6 +422,7 @@ module fca_port #(
+@@ -322,6 +323,7 @@ module fca_port #(
+   logic         c_hit;
+   logic [1:0]   c_hit_state;
+   logic         snoop_park;
++  logic         snoop_once;
+   logic [3:0]   snoop_answer;
+   logic         snoop_dirty;
+   logic [1:0]   snoop_state;
+@@ -421,6 +423,7 @@ module fca_port #(
      .c_row_state      (c_row_state),
      .mshr_hit         (mshr_hit),
      .mshr_free        (mshr_free),
@@ -119,7 +172,15 @@ index 65389a0..640be11 100644
      .wb_hit           (wb_hit),
      .wb_busy          (wb_busy),
      .victim_way       (victim_way),
-@@ -504,6 +506,7 @@ module fca_port #(
+@@ -430,6 +433,7 @@ module fca_port #(
+     .c_hit            (c_hit),
+     .c_hit_state      (c_hit_state),
+     .snoop_park       (snoop_park),
++    .snoop_once       (snoop_once),
+     .snoop_answer     (snoop_answer),
+     .snoop_dirty      (snoop_dirty),
+     .snoop_state      (snoop_state),
+@@ -504,6 +508,7 @@ module fca_port #(
      .c_row_state      (c_row_state),
      .mshr_hit         (mshr_hit),
      .mshr_free        (mshr_free),
@@ -127,6 +188,14 @@ index 65389a0..640be11 100644
      .wb_hit           (wb_hit),
      .wb_busy          (wb_busy),
      .victim_way       (victim_way),
+@@ -513,6 +518,7 @@ module fca_port #(
+     .c_hit            (c_hit),
+     .c_hit_state      (c_hit_state),
+     .snoop_park       (snoop_park),
++    .snoop_once       (snoop_once),
+     .snoop_answer     (snoop_answer),
+     .snoop_dirty      (snoop_dirty),
+     .snoop_state      (snoop_state),
 diff --git a/rtl/fca_reg_block.sv b/rtl/fca_reg_block.sv
 index b1e672e..b6860e0 100644
 --- a/rtl/fca_reg_block.sv
@@ -155,8 +224,44 @@ index b1e672e..b6860e0 100644
      .clear              (fence_clear),
      .fault_pending      (fault_pending),
      .irq_mask           (irq_mask),
+diff --git a/rtl/fca_reg_channels.sv b/rtl/fca_reg_channels.sv
+index 56012d1..9aec3b5 100644
+--- a/rtl/fca_reg_channels.sv
++++ b/rtl/fca_reg_channels.sv
+@@ -40,11 +40,16 @@ module fca_reg_channels (
+   output logic        active
+ );
+ 
+-  // One register access at a time sends at most one down message and gets one reply, so two entries are enough
+-  // there. Up messages can come in every fabric cycle, and eight entries cover the round trip of the pointers.
++  // FIFO depths
++  // An access pushes at most one down message and waits for room while the FIFO is full, so the two down entries
++  // only limit the rate of back-to-back writes. Up messages and replies have no ready and can come in every clk_fab
++  // cycle. At 350 MHz, with both pointer crossings inside their 1 ns bound, the write side sees a slot free again at
++  // most 3 clk_fab cycles after the push, or 4 when the pop waits a cycle for the clock gate. The up FIFO needs 5
++  // entries and has 8. The reply FIFO moves each reply into a head register on the free-running clk_sys, which keeps
++  // the gate out of that loop, so 4 reply entries are enough.
+   localparam int DOWN_DEPTH = 2;
+   localparam int UP_DEPTH = 8;
+-  localparam int REPLY_DEPTH = 2;
++  localparam int REPLY_DEPTH = 4;
+ 
+   // down FIFO
+   logic        down_write_active;
+@@ -170,8 +175,9 @@ module fca_reg_channels (
+   logic reply_read_active;
+ 
+   fca_dc_fifo #(
+-    .WIDTH (34),
+-    .DEPTH (REPLY_DEPTH)
++    .WIDTH           (34),
++    .DEPTH           (REPLY_DEPTH),
++    .OUTPUT_REGISTER (1)
+   ) u_reply_fifo (
+     .write_clk          (clk_fab),
+     .storage_clk        (clk_fab),
 diff --git a/rtl/fca_reg_control.sv b/rtl/fca_reg_control.sv
-index 18d1f7a..63e2382 100644
+index 18d1f7a..0da14ad 100644
 --- a/rtl/fca_reg_control.sv
 +++ b/rtl/fca_reg_control.sv
 @@ -39,6 +39,7 @@ module fca_reg_control (
@@ -176,7 +281,57 @@ index 18d1f7a..63e2382 100644
  
    localparam logic [2:0] DOWN_PLAIN = 3'd0;
    localparam logic [2:0] DOWN_PUSH = 3'd1;
-@@ -608,6 +609,7 @@ module fca_reg_control (
+@@ -311,7 +312,9 @@ module fca_reg_control (
+   logic       park;
+   logic       collect;
+ 
+-  assign exec = (state == EXEC) & access_request;
++  // Nothing is carried out in the first cycle of a front-end reset. The state leaves EXEC at that edge, so a soft
++  // access sent in that cycle could no longer be abandoned.
++  assign exec = (state == EXEC) & access_request & ~front_reset;
+   assign fault_any = |fault_pending;
+   assign fifo_index = word[0];
+   assign no_data = (push_access & (credits[fifo_index] == 4'd0)) | (pop_access & (to_cpu_count[fifo_index] == 4'd0));
+@@ -362,6 +365,7 @@ module fca_reg_control (
+         resume = 1'b1;
+       end
+     end else if (soft_access) begin
++      // new access, sent once the down channel has room
+       if (fenced) begin
+         finish = 1'b1;
+         finish_err = 1'b1;
+@@ -380,13 +384,10 @@ module fca_reg_control (
+         finish_code = ERR_TIMEOUT;
+       end else if (down_ready) begin
+         send = 1'b1;
+-      end else if (wait_expired) begin
+-        finish = 1'b1;
+-        finish_err = 1'b1;
+-        finish_code = ERR_TIMEOUT;
+       end
+     end else if (shadow_access) begin
+-      // While the channel is in reset a message is dropped rather than waited for.
++      // While the channel is in reset a message is dropped rather than waited for. A full down channel is waited
++      // out with no timeout, here and for a soft access, because the fabric side drains one message per clk_fab cycle.
+       if (fenced) begin
+         finish = 1'b1;
+         finish_err = 1'b1;
+@@ -401,13 +402,7 @@ module fca_reg_control (
+           finish_err = 1'b1;
+           finish_code = ERR_TIMEOUT;
+         end
+-      end else if (needs_slot && active && !down_ready) begin
+-        if (wait_expired) begin
+-          finish = 1'b1;
+-          finish_err = 1'b1;
+-          finish_code = ERR_TIMEOUT;
+-        end
+-      end else begin
++      end else if (!needs_slot || !active || down_ready) begin
+         finish = 1'b1;
+       end
+     end else begin
+@@ -608,6 +603,7 @@ module fca_reg_control (
    assign tlb_write_vpn = vpn_hold;
    assign tlb_write_word = access_copy_wdata[30:0];
    assign fence_clear = control_go & fence_write & access_copy_wdata[0];
@@ -185,7 +340,7 @@ index 18d1f7a..63e2382 100644
    // port pulses
    logic retry_value;
 diff --git a/rtl/fca_tlb.sv b/rtl/fca_tlb.sv
-index e5c4673..a4ed7cd 100644
+index e5c4673..547637d 100644
 --- a/rtl/fca_tlb.sv
 +++ b/rtl/fca_tlb.sv
 @@ -88,6 +88,7 @@ module fca_tlb #(
@@ -196,18 +351,53 @@ index e5c4673..a4ed7cd 100644
    logic                   s1_epoch;
    logic                   s1_stale;
    logic [TLB_ENTRIES-1:0] s1_match;
-@@ -100,7 +101,9 @@ module fca_tlb #(
+@@ -99,8 +100,14 @@ module fca_tlb #(
+   logic                   lookup_op;
    logic [TLB_ENTRIES-1:0] match;
    logic [TLB_ENTRIES-1:0] match_allowed;
++  logic [TLB_ENTRIES-1:0] match_below;
++  logic [TLB_ENTRIES-1:0] match_first;
++  logic [TLB_ENTRIES-1:0] span_match;
++  logic [TLB_ENTRIES-1:0] span_allowed;
  
 -  assign recheck = s1_valid & s1_stale & ~fault_pending & ~s1_error;
 +  // A refused request is not compared again while it is refused; it goes out as an error whatever the table says,
-+  // and it is compared again once the fence is cleared.
++  // and it is compared again once the fence is cleared and the port enabled.
 +  assign recheck = s1_valid & s1_stale & ~fault_pending & ~s1_refused;
    assign lookup_vpn = recheck ? s1_addr[38:12] : req_addr[38:12];
    assign lookup_op = recheck ? s1_op : req_op;
  
-@@ -121,8 +124,8 @@ module fca_tlb #(
+@@ -111,6 +118,29 @@ module fca_tlb #(
+     end
+   end
+ 
++  // The lowest matching index wins, for the PPN and for R and W. We pick it before the lookup registers, so the PPN
++  // mux and the translated address behind them gain no logic. Both trees are log2(TLB_ENTRIES) levels deep.
++
++  // lowest match, prefix OR
++  always_comb begin
++    match_below = match << 1;
++    for (int step = 1; step < TLB_ENTRIES; step = step * 2)
++      match_below = match_below | (match_below << step);
++    match_first = match & ~match_below;
++  end
++
++  // permission of the lowest match
++  always_comb begin
++    span_match = match;
++    span_allowed = match_allowed;
++    for (int width = 1; width < TLB_ENTRIES; width = width * 2) begin
++      for (int i = 0; i + width < TLB_ENTRIES; i = i + 2 * width) begin
++        span_allowed[i] = span_allowed[i] | (~span_match[i] & span_allowed[i + width]);
++        span_match[i] = span_match[i] | span_match[i + width];
++      end
++    end
++  end
++
+   // stage control
+   logic drop;
+   logic translated;
+@@ -121,8 +151,8 @@ module fca_tlb #(
  
    assign drop = s1_valid & (s1_epoch != fab_epoch);
    assign translated = ~s1_stale & (~tlb_enable | s1_allowed);
@@ -218,30 +408,37 @@ index e5c4673..a4ed7cd 100644
    assign advance = go & xreq_ready;
    assign load = req_valid & rsv_grant & (~s1_valid | advance);
  
-@@ -176,12 +179,21 @@ module fca_tlb #(
+@@ -176,16 +206,26 @@ module fca_tlb #(
  
    always_ff @(posedge gated_clk) begin
      if (load) begin
 -      s1_error <= ~req_parity_ok | ~port_enable | fenced;
-+      s1_error <= ~req_parity_ok | ~port_enable;
++      s1_error <= ~req_parity_ok;
      end else if (fault_pending & fault_abort) begin
        s1_error <= 1'b1;
      end
    end
  
-+  // The fence is sampled in every cycle that the request sits in the stage, not only when it loads, so that a request
-+  // held by a page fault or by xreq_ready is refused once fenced and is translated as usual once the fence is cleared.
++  // The fence and the port enable are sampled in every cycle that the request sits in the stage, not only when it
++  // loads, so that a request held by a page fault or by xreq_ready follows their values at hand-on. It is refused
++  // while fenced or disabled and is translated as usual once both allow it.
 +  always_ff @(posedge gated_clk) begin
 +    if (load)
 +      s1_refused <= ~req_parity_ok | ~port_enable | fenced;
 +    else
-+      s1_refused <= s1_error | (fault_pending & fault_abort) | fenced;
++      s1_refused <= s1_error | (fault_pending & fault_abort) | fenced | ~port_enable;
 +  end
 +
    always_ff @(posedge gated_clk) begin
      if (load | recheck) begin
-       s1_match <= match;
-@@ -210,7 +222,7 @@ module fca_tlb #(
+-      s1_match <= match;
+-      s1_allowed <= |match_allowed;
++      s1_match <= match_first;
++      s1_allowed <= span_allowed[0];
+     end
+   end
+ 
+@@ -210,7 +250,7 @@ module fca_tlb #(
    assign xreq_pa = pa;
    assign xreq_data = s1_data;
    assign xreq_mask = s1_mask;
