@@ -181,7 +181,7 @@ Resets
 
 The three resets are active low, asserted asynchronously and released in any order. Each must last at least two
 cycles of its clock with that clock running, because each domain synchronizes its reset and uses it synchronously.
-The SoC needs no reset synchronizer for them.
+``rst_sys_n`` needs longer at power-up, as given below. The SoC needs no reset synchronizer for them.
 
 ==============  =================================  ====================================================================
 Reset           Asserted by the SoC                Comes back with
@@ -195,8 +195,15 @@ Reset           Asserted by the SoC                Comes back with
 
 ``rst_sys_n`` resets the whole tile in every domain, so the mesh stop and the home must be reset with it. Each of
 the other two may be asserted alone at any time, also in mid-traffic. The cache goes on answering snoops through a
-fabric or register reset. At power-up all three resets are asserted while the clocks start, and they are released
-once each has seen two cycles of its clock.
+fabric or register reset.
+
+At power-up all three resets are asserted while the clocks start. ``rst_fab_n`` and ``rst_reg_n`` are released once
+each has seen two cycles of its clock, as at any other time. ``rst_sys_n`` stays asserted until ``clk_fab`` and
+``clk_reg`` have each had four rising edges after the third rising edge of ``clk_sys``. The reset bridges into
+``clk_fab`` and ``clk_reg`` and the reset handshakes of the fabric FIFOs start from an unknown state, and their
+echoes must come back before the system reset ends. With a shorter ``rst_sys_n`` a gate-level simulation of the SoC
+sees the tile's control outputs unknown from then on. With ``clk_fab`` at
+20 MHz the hold is at most 203 ns, and with ``clk_fab`` at 350 MHz ``clk_reg`` sets it at no more than 23 ns.
 
 A typical bring-up, after the resets are released, is this:
 
@@ -265,6 +272,8 @@ The tile assumes the following of the mesh stop and the home.
 
 * It shares ``clk_sys`` and ``rst_sys_n`` with the tile and is placed against the north edge, meeting the 400 ps
   input and output delays of the mesh pins.
+* It sends no flit before the third ``clk_sys`` cycle after ``rst_sys_n`` rises. The tile's own reset ends
+  two cycles after the pin, and a flit that comes earlier is lost with its credit.
 * After reset the mesh holds 2 VC1 credits and 8 VC2 credits for each port's rx buffers, and the tile holds 4 VC0
   and 4 VC2 credits, so the mesh stop must have at least 4 flit slots on each of VC0 and VC2 for each port.
 * It does not send VC0 to the tile, it keeps messages of one VC in order between two nodes, and it always drains
@@ -291,6 +300,11 @@ The tile assumes the following of the fabric.
   indexed and tagged soft cache matches directly.
 * Requests carry parity. Up-channel messages are sent only with credit, and soft-register replies echo the sequence
   bit. A broken rule fences the tile, and software must clear it.
+* After a reset the fabric sends nothing on the up and reply channels before the first cycle with
+  ``fabN_req_ready`` high, because the tile would drop the message and the credit it took. The register channels are
+  out of reset at most 9 ``clk_fab`` cycles after ``rst_fab_n`` rises and 14 after ``rst_sys_n`` (for a reset that
+  finds them out of reset), and ``fabN_req_ready`` rises no later. Until then register accesses behave as during the
+  reset.
 * Ids are the fabric's own. Responses to different lines can come back in any order, so two outstanding requests
   with one id can be told apart only by their lines.
 
@@ -471,7 +485,6 @@ bench":
 * The fabric models do not serve loads from their soft caches, and compare them with the tile only when a run has
   drained and at chosen points.
 * The snoop bound is measured only on ports known to be quiet.
-* The reset latency of the outputs is not specified, and the bench allows 4 cycles of the output's clock.
 * A store with an all-zero mask, or one that rewrites the bytes already there, is accepted in or out of the data
   returned before its ack.
 * Stores behind a request stopped by a page fault are never sent to the faulting request's line.

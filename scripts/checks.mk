@@ -47,8 +47,8 @@ check-equiv-points:
 
 # Each check once on a bad input. Exit code 1 is a measured FAIL. Exit code 2
 # means that the check could not run, which does not count.
-FAULT_TARGETS = fault-slvt-share fault-gated-share fault-macro-enables fault-four-state fault-scan-flush \
-                fault-power-ratio fault-checks-summary fault-handoff-check
+FAULT_TARGETS = fault-slvt-share fault-gated-share fault-macro-enables fault-four-state \
+                fault-four-state-power-up fault-scan-flush fault-power-ratio fault-checks-summary fault-handoff-check
 
 checks_expect_fail = status=0; $(1) || status=$$?; \
   if [ $$status -ne 1 ]; then echo "expected a measured FAIL, got exit code $$status"; exit 1; fi
@@ -73,6 +73,11 @@ fault-macro-enables:
 fault-four-state:
 	$(call checks_expect_fail,$(CHECKS_RUN)/four_state.py --out build/checks/faults/four_state \
 	  --edit tests/faults/reg_ack_undriven.sed)
+
+# rst_sys_n released at power-up after three clk_sys cycles
+fault-four-state-power-up:
+	$(call checks_expect_fail,$(CHECKS_RUN)/four_state.py --out build/checks/faults/four_state_power_up \
+	  --power-up-edges 0)
 
 fault-scan-flush:
 	$(call checks_expect_fail,$(CHECKS_RUN)/scan_flush.py --out build/checks/faults/scan_flush \

@@ -14,6 +14,9 @@ OUTPUTS = ["reg_ack", "reg_err", "reg_irq", "mesh0_rx_credit", "mesh1_rx_credit"
            "mesh0_tx_vc", "mesh1_tx_vc", "fab0_req_ready", "fab1_req_ready", "fab0_rsp_valid", "fab1_rsp_valid",
            "fab0_rsp_type", "fab1_rsp_type", "fabr_down_valid", "fabr_down_type"]
 
+# clk_fab period in ns of each simulation, at the fastest and the slowest fabric clock
+FAB_PERIODS = {"350 MHz": 2.857, "20 MHz": 50.0}
+
 
 def kit_models(folder):
     """The kit's RVT cell models with LVT and SLVT copies, each primitive once."""
@@ -42,6 +45,9 @@ def check():
     parser.add_argument("--netlist", help="Verilog netlist or .odb (default: the synthesized netlist)")
     parser.add_argument("--edit", help="sed script applied to a copy of the netlist (fault runs)")
     parser.add_argument("--out", default=str(BUILD / "four_state"))
+    parser.add_argument("--power-up-edges", type=int,
+                        help="hold rst_sys_n at power-up for this many clk_fab and clk_reg edges after the third "
+                             "clk_sys edge (fault runs, default: the bench's)")
     args = parser.parse_args()
     # a functional ECO names its final database here, since it has no synthesized netlist of its own layout
     layout = os.environ.get("FCA_FOUR_STATE_NETLIST")
@@ -56,20 +62,23 @@ def check():
     macros = sorted((ROOT / "macros").glob("*.sv"))
     run(["iverilog", "-g2012", "-s", "four_state_tb", "-o", str(folder / "four_state.vvp"),
          str(bench), str(netlist), *map(str, macros), str(models)], folder / "iverilog.log", 1800)
-    text = run(["vvp", "-n", str(folder / "four_state.vvp")], folder / "vvp.log", 3600)
-    if "FOUR_STATE DONE" not in text:
-        raise CheckError(f"simulation did not finish, see {folder / 'vvp.log'}")
-
-    phases = re.findall(r"^PHASE (\S+) (\d+)", text, re.M)
-    if [phase for phase, _ in phases] != [f"{name}_{step}" for name in PHASES for step in ("held", "released")]:
-        raise CheckError(f"phases missing from {folder / 'vvp.log'}")
-    unknown = collections.defaultdict(collections.Counter)
-    for phase, output in re.findall(r"^UNKNOWN (\S+) (\S+)", text, re.M):
-        unknown[output][phase] += 1
+    plusargs = [] if args.power_up_edges is None else [f"+power_up_edges={args.power_up_edges}"]
 
     print(f"four_state: {netlist}")
-    for phase, count in phases:
-        print(f"  {phase}: {count} unknown samples")
+    unknown = collections.defaultdict(collections.Counter)
+    for clock, period in FAB_PERIODS.items():
+        log = folder / f"vvp_{clock.replace(' ', '')}.log"
+        text = run(["vvp", "-n", str(folder / "four_state.vvp"), f"+fab_period={period}", *plusargs], log, 3600)
+        if "FOUR_STATE DONE" not in text:
+            raise CheckError(f"simulation did not finish, see {log}")
+        phases = re.findall(r"^PHASE (\S+) (\d+)", text, re.M)
+        if [phase for phase, _ in phases] != [f"{name}_{step}" for name in PHASES for step in ("held", "released")]:
+            raise CheckError(f"phases missing from {log}")
+        for phase, count in phases:
+            print(f"  clk_fab {clock}, {phase}: {count} unknown samples")
+        for phase, output in re.findall(r"^UNKNOWN (\S+) (\S+)", text, re.M):
+            unknown[output][f"{clock} {phase}"] += 1
+
     passed = True
     for output in OUTPUTS:
         phases_seen = ", ".join(f"{phase} {count}" for phase, count in unknown[output].items())

@@ -2,6 +2,11 @@
 // Reset check of a netlist in four states: no control output unknown after each reset
 module four_state_tb;
 
+  real fab_period;
+  real fab_high;
+  real reg_period = 5.0;
+  integer power_up_edges;
+
   reg clk_sys = 1'b0;
   reg clk_fab = 1'b0;
   reg clk_reg = 1'b0;
@@ -9,9 +14,21 @@ module four_state_tb;
   reg rst_fab_n = 1'b0;
   reg rst_reg_n = 1'b0;
 
+  // clocks, clk_fab and clk_reg starting off the clk_sys edges
   always #0.5 clk_sys = ~clk_sys;
-  always #1.4285 clk_fab = ~clk_fab;
-  always #2.5 clk_reg = ~clk_reg;
+
+  initial begin
+    #1.7 clk_fab = 1'b1;
+    forever begin
+      #(fab_high) clk_fab = 1'b0;
+      #(fab_period - fab_high) clk_fab = 1'b1;
+    end
+  end
+
+  initial begin
+    #1.4 clk_reg = 1'b1;
+    forever #(reg_period / 2.0) clk_reg = ~clk_reg;
+  end
 
   // inputs idle
   reg         scan_en = 1'b0;
@@ -144,38 +161,105 @@ module four_state_tb;
     end
   endtask
 
-  task check_for(input integer cycles, input [8*24-1:0] phase);
-    integer cycle;
+  // At power-up the held samples start on the third edge of every clock, when
+  // the reset has passed the synchronizers and reached the output registers.
+  reg settled;
+
+  task settle;
+    begin
+      settled = 1'b0;
+      fork
+        repeat (3) @(posedge clk_sys);
+        repeat (3) @(posedge clk_fab);
+        repeat (3) @(posedge clk_reg);
+      join
+      settled = 1'b1;
+    end
+  endtask
+
+  task check_held(input [8*24-1:0] phase);
     begin
       unknown = 0;
+      @(negedge clk_sys);
+      while (!(rst_sys_n && rst_fab_n && rst_reg_n)) begin
+        if (settled)
+          sample(phase);
+        @(negedge clk_sys);
+      end
+      $display("PHASE %0s %0d", phase, unknown);
+    end
+  endtask
+
+  // Every clk_sys cycle after the release is sampled, for 400 ns or 40 clk_fab
+  // cycles, whichever is longer. That covers the tag sweep, the reset bridges
+  // and the fabric FIFO handshakes at both ends of the clk_fab range.
+  task check_released(input [8*24-1:0] phase);
+    integer cycle;
+    integer cycles;
+    begin
+      unknown = 0;
+      cycles = 40.0 * fab_period > 400.0 ? $rtoi(40.0 * fab_period) : 400;
       for (cycle = 0; cycle < cycles; cycle = cycle + 1)
         @(negedge clk_sys) sample(phase);
       $display("PHASE %0s %0d", phase, unknown);
     end
   endtask
 
-  // Each reset is held for ten cycles of the register clock and checked in
-  // its last 20 ns. After the release we wait 300 ns, which covers the tag
-  // sweep (64 cycles) and the fabric FIFO reset handshake, then check for
-  // 100 ns.
-  task apply(input sys, input fab, input register, input [8*16-1:0] name);
+  // rst_sys_n is held until clk_fab and clk_reg have each had power_up_edges
+  // rising edges after the third clk_sys edge. A shorter hold ends sys_reset
+  // before the reset bridges and the fabric FIFO handshakes have a known echo,
+  // and the tile stays unknown.
+  task hold_sys_power_up;
     begin
-      if (sys) rst_sys_n = 1'b0;
-      if (fab) rst_fab_n = 1'b0;
-      if (register) rst_reg_n = 1'b0;
-      #30;
-      check_for(20, {name, "_held"});
+      repeat (3) @(posedge clk_sys);
+      fork
+        repeat (power_up_edges) @(posedge clk_fab);
+        repeat (power_up_edges) @(posedge clk_reg);
+      join
       rst_sys_n = 1'b1;
-      rst_fab_n = 1'b1;
-      rst_reg_n = 1'b1;
-      #300;
-      check_for(100, {name, "_released"});
     end
   endtask
 
-  // power-up from unknown flops, then each reset alone and all three again
+  // power-up from unknown flops, rst_fab_n and rst_reg_n for two cycles
+  task power_up;
+    begin
+      fork
+        settle;
+        hold_sys_power_up;
+        #(2.0 * fab_period) rst_fab_n = 1'b1;
+        #(2.0 * reg_period) rst_reg_n = 1'b1;
+        check_held("power_up_held");
+      join
+      check_released("power_up_released");
+    end
+  endtask
+
+  // resets after power-up for two cycles of their own clocks
+  task apply(input sys, input fab, input register, input [8*16-1:0] name);
+    begin
+      #0.04;
+      settled = 1'b1;
+      if (sys) rst_sys_n = 1'b0;
+      if (fab) rst_fab_n = 1'b0;
+      if (register) rst_reg_n = 1'b0;
+      fork
+        if (sys) #2.0 rst_sys_n = 1'b1;
+        if (fab) #(2.0 * fab_period) rst_fab_n = 1'b1;
+        if (register) #(2.0 * reg_period) rst_reg_n = 1'b1;
+        check_held({name, "_held"});
+      join
+      check_released({name, "_released"});
+    end
+  endtask
+
+  // power-up, then each reset alone and all three again
   initial begin
-    apply(1, 1, 1, "power_up");
+    if (!$value$plusargs("fab_period=%f", fab_period))
+      fab_period = 2.857;
+    fab_high = $floor(fab_period * 500.0) / 1000.0;
+    if (!$value$plusargs("power_up_edges=%d", power_up_edges))
+      power_up_edges = 4;
+    power_up;
     apply(1, 0, 0, "rst_sys_n");
     apply(0, 1, 0, "rst_fab_n");
     apply(0, 0, 1, "rst_reg_n");
