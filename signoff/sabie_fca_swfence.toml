@@ -158,12 +158,12 @@ from = [
   "u_regs.u_channels.u_down_fifo.write_gray[0]",
   "u_regs.u_channels.u_down_fifo.write_echo",
   "u_regs.u_channels.u_down_fifo.write_request",
-  "u_regs.u_channels.u_reply_fifo.read_bin[1]",
-  "u_regs.u_channels.u_reply_fifo.read_gray[0]",
+  "u_regs.u_channels.u_reply_fifo.read_bin[2]",
+  "u_regs.u_channels.u_reply_fifo.read_gray",
   "u_regs.u_channels.u_reply_fifo.read_echo",
   "u_regs.u_channels.u_reply_fifo.read_request",
-  "u_regs.u_channels.u_reply_fifo.write_bin[1]",
-  "u_regs.u_channels.u_reply_fifo.write_gray[0]",
+  "u_regs.u_channels.u_reply_fifo.write_bin[2]",
+  "u_regs.u_channels.u_reply_fifo.write_gray",
   "u_regs.u_channels.u_reply_fifo.write_echo",
   "u_regs.u_channels.u_reply_fifo.write_request",
   "u_regs.u_channels.u_up_fifo.read_bin[3]",

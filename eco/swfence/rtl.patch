@@ -261,7 +261,7 @@ index 56012d1..9aec3b5 100644
      .write_clk          (clk_fab),
      .storage_clk        (clk_fab),
 diff --git a/rtl/fca_reg_control.sv b/rtl/fca_reg_control.sv
-index 18d1f7a..0da14ad 100644
+index 18d1f7a..282b151 100644
 --- a/rtl/fca_reg_control.sv
 +++ b/rtl/fca_reg_control.sv
 @@ -39,6 +39,7 @@ module fca_reg_control (
@@ -281,18 +281,7 @@ index 18d1f7a..0da14ad 100644
  
    localparam logic [2:0] DOWN_PLAIN = 3'd0;
    localparam logic [2:0] DOWN_PUSH = 3'd1;
-@@ -311,7 +312,9 @@ module fca_reg_control (
-   logic       park;
-   logic       collect;
- 
--  assign exec = (state == EXEC) & access_request;
-+  // Nothing is carried out in the first cycle of a front-end reset. The state leaves EXEC at that edge, so a soft
-+  // access sent in that cycle could no longer be abandoned.
-+  assign exec = (state == EXEC) & access_request & ~front_reset;
-   assign fault_any = |fault_pending;
-   assign fifo_index = word[0];
-   assign no_data = (push_access & (credits[fifo_index] == 4'd0)) | (pop_access & (to_cpu_count[fifo_index] == 4'd0));
-@@ -362,6 +365,7 @@ module fca_reg_control (
+@@ -362,6 +363,7 @@ module fca_reg_control (
          resume = 1'b1;
        end
      end else if (soft_access) begin
@@ -300,7 +289,7 @@ index 18d1f7a..0da14ad 100644
        if (fenced) begin
          finish = 1'b1;
          finish_err = 1'b1;
-@@ -380,13 +384,10 @@ module fca_reg_control (
+@@ -380,13 +382,10 @@ module fca_reg_control (
          finish_code = ERR_TIMEOUT;
        end else if (down_ready) begin
          send = 1'b1;
@@ -316,7 +305,7 @@ index 18d1f7a..0da14ad 100644
        if (fenced) begin
          finish = 1'b1;
          finish_err = 1'b1;
-@@ -401,13 +402,7 @@ module fca_reg_control (
+@@ -401,13 +400,7 @@ module fca_reg_control (
            finish_err = 1'b1;
            finish_code = ERR_TIMEOUT;
          end
@@ -331,6 +320,19 @@ index 18d1f7a..0da14ad 100644
          finish = 1'b1;
        end
      end else begin
+@@ -426,8 +419,10 @@ module fca_reg_control (
+   // soft-register commands
+   assign soft_addr = access_copy_addr[14:2];
+   assign soft_we = access_copy_we;
+-  assign soft_send = exec & send;
+-  assign soft_resume = exec & resume;
++  // A soft access is neither sent nor resumed in the first cycle of a front-end reset. The state leaves EXEC at that
++  // edge, so it could no longer be abandoned.
++  assign soft_send = exec & send & ~front_reset;
++  assign soft_resume = exec & resume & ~front_reset;
+   assign soft_park = exec & park;
+   assign soft_collect = exec & collect;
+   assign soft_abandon = (state == EXEC) & soft_wait & (front_reset | ~access_request);
 @@ -608,6 +603,7 @@ module fca_reg_control (
    assign tlb_write_vpn = vpn_hold;
    assign tlb_write_word = access_copy_wdata[30:0];

@@ -463,6 +463,7 @@ def write_blif(netlist, roots, path, model):
         lines.append(f".names {name_of(net)} r{index}\n1 1")
     lines.append(".end")
     Path(path).write_text("\n".join(lines) + "\n")
+    write_blif.names = {value: key for key, value in names.items()}
     return ports
 
 
@@ -497,6 +498,12 @@ def abc_equal(old, new, roots, work):
         return True
     if "Networks are NOT EQUIVALENT" in output:
         return False
+    debug = os.environ.get("FCA_ECO_DEBUG")
+    if debug:
+        Path(debug).mkdir(parents=True, exist_ok=True)
+        for path in (gold, gate):
+            Path(debug, path.name).write_text(path.read_text())
+        Path(debug, "names.json").write_text(json.dumps(write_blif.names, indent=0))
     fail(f"yosys-abc decided nothing on {len(roots)} roots:\n{output[-2000:]}")
 
 
@@ -566,11 +573,16 @@ def main():
     # registers that the new synthesis adds
     old_registers = {old.register(inst) for inst in old.masters}
     added_registers = {}
+    added_gates = {}
     for inst, master in new.masters.items():
         if new.is_cut(inst) and new.register(inst) not in old_registers and inst not in new.physical:
-            if not cells[master].sequential or master.startswith("ICG"):
+            if not cells[master].sequential:
                 fail(f"the new synthesis adds {inst} ({master}), which this script cannot place")
+            if master.startswith("ICG"):
+                added_gates[new.register(inst)] = inst
             added_registers[new.register(inst)] = inst
+    # synthesis numbers its clock gates, and the number can belong to another cell of the database
+    gate_names = {inst: f"{NEW_PREFIX}_gate_{index + 1}" for index, inst in enumerate(sorted(added_gates.values()))}
     stray = [key for key in only_new if key[1] not in added_registers]
     if stray:
         fail(f"the new synthesis has roots that belong to no added register: {stray[:5]}")
@@ -683,7 +695,7 @@ def main():
                 source = new.driver.get(current)
                 if source is not None and source[0] != "port" and new.register(source[0]) in added_registers:
                     if source[0] not in added:
-                        added[source[0]] = source[0]
+                        added[source[0]] = gate_names.get(source[0], source[0])
                     name = f"{NEW_PREFIX}_net_{len(new_nets) + 1}"
                     new_nets[current] = name
                     mapped[current] = name
@@ -707,7 +719,7 @@ def main():
         rewire = []
         rectified_roots.clear()
         for inst in added_registers.values():
-            added[inst] = inst
+            added[inst] = gate_names.get(inst, inst)
         for key in sorted(added_roots):
             map_net(added_roots[key])
         def reusable(net):
@@ -778,7 +790,10 @@ def main():
             rectified_roots[key] = (key, net, inverted)
             map_net(net)
             term = mapped[net]
-            if inverted:
+            # one inverter serves every root that takes the complement of the same net
+            if inverted and ("inverted", net) in new_nets:
+                term = new_nets[("inverted", net)]
+            elif inverted:
                 term = f"{NEW_PREFIX}_net_{len(new_nets) + 1}"
                 new_nets[("inverted", net)] = term
                 extra_cells.append((INVERTER, {"A": mapped[net], "Y": term}))
@@ -806,8 +821,9 @@ def main():
                 direction = cell.directions[pin]
                 if direction == "output":
                     pins[pin] = new_nets.get(net)
-                elif pin in cell.clocks:
-                    # eco_swfence.tcl hangs the register on the clock net of a neighbour that shares its clock
+                elif pin in cell.clocks or (inst in added_gates.values() and pin == "SE"):
+                    # eco_swfence.tcl hangs the register on the clock net of a neighbour that shares its clock,
+                    # and joins an added clock gate's test enable to that of its neighbour gate
                     pins[pin] = None
                 else:
                     pins[pin] = mapped[net]
@@ -888,10 +904,31 @@ def main():
             if source is not None:
                 by_source[source].append(inst)
 
-    # each added register hangs on the clock of the registers that share its clock source
+    # each added clock gate hangs on the clock of the database's gates that share its clock source
+    gates_by_source = defaultdict(list)
+    for inst in old.masters:
+        if inst in database.masters and old.masters[inst].startswith("ICG"):
+            gates_by_source[old.clock_source(inst)].append(inst)
+    gate_siblings = {}
+    for inst in added_gates.values():
+        gate_siblings[inst] = sorted(gates_by_source.get(new.clock_source(inst), []))
+        if not gate_siblings[inst]:
+            fail(f"no clock gate of the database shares the clock of the added gate {inst}")
+
+    # each added register hangs on the clock of the registers that share its clock source; under an added gate it
+    # takes that gate's clock, and its scan neighbours are the registers under the gate's sibling gates
     siblings = {}
+    register_gate = {}
     for inst in added_registers.values():
-        siblings[inst] = sorted(by_source.get(new.clock_source(inst), []))
+        if inst in added_gates.values():
+            continue
+        source = new.clock_source(inst)
+        if source is not None and source[0] in added_gates:
+            register_gate[inst] = gate_names[added_gates[source[0]]]
+            siblings[inst] = sorted({other for gate in gate_siblings[added_gates[source[0]]]
+                                     for other in by_source.get((old.register(gate), "GCLK"), [])})
+        else:
+            siblings[inst] = sorted(by_source.get(source, []))
         if not siblings[inst]:
             fail(f"no register of the database shares the clock of {inst}")
 
@@ -908,7 +945,8 @@ def main():
         moves[inst] = sorted(other for other in by_source.get(new.clock_source(counterpart), []) if other != inst)
         if not moves[inst]:
             fail(f"no register of the database has the new clock of {inst}")
-    print(f"eco_patch: {len(added_registers)} registers added, {len(moves)} move to another clock")
+    print(f"eco_patch: {len(siblings)} registers and {len(gate_siblings)} clock gates added, "
+          f"{len(moves)} registers move to another clock")
 
     touched = set(new_nets.values()) | {net for _, _, net in rewire} | {old_net for _, old_net, _ in rewire}
     for _, pins in connections.values():
@@ -926,8 +964,13 @@ def main():
         "set ::eco_patch_nets [list " + " ".join("{" + net + "}" for net in existing) + "]",
         "# added registers and the registers of the database that share their clock",
         "set ::eco_new_registers [list " + " ".join(
-            "{{" + inst + "} {" + " ".join("{" + other + "}" for other in siblings[inst]) + "}}"
-            for inst in sorted(added_registers.values())) + "]",
+            "{{" + inst + "} {" + " ".join("{" + other + "}" for other in siblings[inst]) + "} {"
+            + register_gate.get(inst, "") + "}}"
+            for inst in sorted(siblings)) + "]",
+        "# added clock gates and the clock gates of the database that share their clock",
+        "set ::eco_new_gates [list " + " ".join(
+            "{{" + gate_names[inst] + "} {" + " ".join("{" + other + "}" for other in gate_siblings[inst]) + "}}"
+            for inst in sorted(gate_siblings)) + "]",
         "# registers of the database that move to another clock, and the registers that have it",
         "set ::eco_clock_moves [list " + " ".join(
             "{{" + inst + "} {" + " ".join("{" + other + "}" for other in others) + "}}"
@@ -969,7 +1012,8 @@ def main():
         "roots": len(old_roots),
         "changed_roots": [f"{key[1]}/{key[2]}" for key in changed],
         "roots_proved_by_abc": len(undecided) - len(found),
-        "registers_added": sorted(added_registers.values()),
+        "registers_added": sorted(siblings),
+        "clock_gates_added": sorted(gate_names.values()),
         "registers_moved_to_another_clock": sorted(moves),
         "cells_added": len(connections),
         "cells_removed": len(removed),

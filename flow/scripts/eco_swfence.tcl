@@ -170,18 +170,68 @@ proc nearest_register {block inst names scan} {
   return [list $nearest $best]
 }
 
+# Each added clock gate takes the clock and test enable nets of the nearest
+# gate that shares its clock, and drives its registers through one buffer of
+# the tree's kind, placed among them
+set gate_clocks [dict create]
+foreach entry $::eco_new_gates {
+  lassign $entry name siblings
+  set inst [$block findInst $name]
+  lassign [nearest_register $block $inst $siblings 0] nearest best
+  if {$nearest eq ""} {
+    error "eco_swfence.tcl: no clock gate shares the clock of $name"
+  }
+  set clock [[$nearest findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $clock
+  [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
+  set gated [odb::dbNet_create $block ${name}_gclk]
+  $gated setSigType CLOCK
+  [$inst findITerm GCLK] connect $gated
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] ${name}_buffer]
+  set leaves [odb::dbNet_create $block ${name}_leaves]
+  $leaves setSigType CLOCK
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $leaves
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach register $::eco_new_registers {
+    if {[lindex $register 2] eq $name} {
+      lassign [[$block findInst [lindex $register 0]] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "eco_swfence.tcl: the added clock gate $name clocks no added register"
+  }
+  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  dict set gate_clocks $name $leaves
+  lappend ::eco_patch_nets [$clock getName] [$gated getName] [$leaves getName]
+  puts [format "eco_swfence: clock gate %s on clock net %s of %s, %.1f um from it, drives %d registers through %s" \
+    $name [$clock getName] [$nearest getName] [expr {double($best) / $dbu}] $count [$buffer getName]]
+}
+
 # Each added register takes the clock and scan enable nets of the nearest
 # register that shares its clock in the synthesized netlist, and goes into
 # that register's scan chain just ahead of it, so the chain stays in one
-# clock domain and gets one flop longer
+# clock domain and gets one flop longer. A register under an added clock
+# gate takes that gate's clock instead.
 foreach entry $::eco_new_registers {
-  lassign $entry name siblings
+  lassign $entry name siblings gate
   set inst [$block findInst $name]
   lassign [nearest_register $block $inst $siblings 1] nearest best
   if {$nearest eq ""} {
     error "eco_swfence.tcl: no scan flop shares the clock of $name"
   }
-  set clock [[$nearest findITerm CLK] getNet]
+  if {$gate ne ""} {
+    set clock [dict get $gate_clocks $gate]
+  } else {
+    set clock [[$nearest findITerm CLK] getNet]
+  }
   [$inst findITerm CLK] connect $clock
   [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
   set chain_in [$nearest findITerm SI]
