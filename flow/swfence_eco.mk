@@ -15,19 +15,29 @@ NETLIST_TSV = FCA_NETLIST_DB=$(1) FCA_NETLIST_OUT=$(2) $(ORFS) FLOW_VARIANT=swfe
 
 # The routed database is eco_routed.odb; the timing stage of flow/swfence.mk
 # makes 6_1_fill.odb from it
+# The patch takes about 20 minutes, so its result is kept with a digest of its
+# inputs and used again while they stay the same
+SWFENCE_PATCH_INPUTS = $(SWFENCE_WORK)/release.tsv $(SWFENCE_WORK)/swfence.tsv $(SWFENCE_WORK)/database.tsv \
+  $(FCA_ROOT)/flow/scripts/eco_patch.py $(SWFENCE_LIBERTY)
 swfence-eco-run:
 	rm -rf $(SWFENCE_WORK) && mkdir -p $(SWFENCE_WORK)
-	rm -f $(SWFENCE_RESULTS)/[2-6]_* $(SWFENCE_RESULTS)/eco_*
+	rm -f $(SWFENCE_RESULTS)/[2-6]_* $(SWFENCE_RESULTS)/eco_edits* $(SWFENCE_RESULTS)/eco_routed* \
+	  $(SWFENCE_RESULTS)/eco_touched* $(SWFENCE_RESULTS)/eco_access* $(SWFENCE_RESULTS)/eco_vt*
 	$(call NETLIST_TSV,$(FLOW_RESULTS)/1_synth.odb,$(SWFENCE_WORK)/release.tsv,release)
 	$(call NETLIST_TSV,$(SWFENCE_RESULTS)/1_synth.odb,$(SWFENCE_WORK)/swfence.tsv,swfence)
 	$(call NETLIST_TSV,$(ECO_RESULTS)/6_final.odb,$(SWFENCE_WORK)/database.tsv,database)
-	$(PYTHON_EXE) $(FCA_ROOT)/flow/scripts/eco_patch.py --old $(SWFENCE_WORK)/release.tsv \
-	  --new $(SWFENCE_WORK)/swfence.tsv --database $(SWFENCE_WORK)/database.tsv --liberty $(SWFENCE_LIBERTY) \
-	  --edits $(SWFENCE_WORK)/patch.tcl --listing $(SWFENCE_RESULTS)/eco_patch.txt \
-	  --summary $(SWFENCE_RESULTS)/eco_patch.json
+	sha256sum $(SWFENCE_PATCH_INPUTS) | sed 's|  .*/|  |' > $(SWFENCE_WORK)/patch.digest
+	if cmp -s $(SWFENCE_WORK)/patch.digest $(SWFENCE_RESULTS)/eco_patch.digest && \
+	    test -s $(SWFENCE_RESULTS)/eco_patch.tcl; then echo "swfence-eco-run: patch inputs unchanged, patch kept"; \
+	else rm -f $(SWFENCE_RESULTS)/eco_patch.*; \
+	  $(PYTHON_EXE) $(FCA_ROOT)/flow/scripts/eco_patch.py --old $(SWFENCE_WORK)/release.tsv \
+	    --new $(SWFENCE_WORK)/swfence.tsv --database $(SWFENCE_WORK)/database.tsv --liberty $(SWFENCE_LIBERTY) \
+	    --edits $(SWFENCE_RESULTS)/eco_patch.tcl --listing $(SWFENCE_RESULTS)/eco_patch.txt \
+	    --summary $(SWFENCE_RESULTS)/eco_patch.json && \
+	  cp $(SWFENCE_WORK)/patch.digest $(SWFENCE_RESULTS)/eco_patch.digest; fi
 	cp $(ECO_RESULTS)/5_route.sdc $(SWFENCE_RESULTS)/5_route.sdc
 	FCA_ECO_INPUT=$(ECO_RESULTS)/6_final.odb FCA_ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  FCA_ECO_PATCH=$(SWFENCE_WORK)/patch.tcl FCA_ECO_EDITS=$(SWFENCE_RESULTS)/eco_edits.odb \
+	  FCA_ECO_PATCH=$(SWFENCE_RESULTS)/eco_patch.tcl FCA_ECO_EDITS=$(SWFENCE_RESULTS)/eco_edits.odb \
 	  FCA_ECO_OUTPUT=$(SWFENCE_RESULTS)/6_1_fill.odb FCA_ECO_TOUCHED=$(SWFENCE_RESULTS)/eco_touched_nets.txt \
 	  $(ORFS) FLOW_VARIANT=swfence run RUN_SCRIPT=$(FCA_ROOT)/flow/scripts/eco_swfence.tcl RUN_LOG_NAME_STEM=eco_swfence
 	rm -f $(SWFENCE_RESULTS)/eco_access_pins.txt

@@ -354,8 +354,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Slew and capacitance, then setup and hold, with the timing ECO's margins.
 # Pin swaps, clones and buffer removal would rewire held nets (ODB-0373), so
-# setup repair only sizes and buffers.
+# setup repair only sizes and buffers. Repair estimates wires from placement:
+# from global routes it stopped on a touched net whose incremental route
+# reached 1 of its 3 pins (RSZ-0074).
 global_route -start_incremental
+estimate_parasitics -placement
 repair_design -slew_margin 0 -cap_margin 0 -verbose
 repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -verbose
