@@ -345,6 +345,10 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
+# The constraints find their crossings by cell name when they are read, so
+# they are read again to cover the added FIFO entries and synchronizer bits
+source $::env(FCA_SDC_FILE)
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 read_extraction
 puts "eco_swfence: [dict size $touched] nets touched by the patch"
