@@ -15,70 +15,57 @@ The tile is implemented flat in ASAP7 as one level, `sabie_fca`, with ten SRAM m
 
 ## Release 1.1, in progress
 
-Revision 2 adds a software fence (FENCE bit 1, ERROR cause 7), reads ID 0x5FCA0002, and corrects two cases that
-release 1.0 does not meet: a request held in the TLB stage when the fence is set is refused, and an error response
-waits for its port's earlier misses, so that same-line order holds for errors too (*Sabie-FCA interface
-specification*, section "Revisions"). It is built as a functional ECO, `swfence`, on release 1.0's final database:
-release 1.0's RTL, bench and scripts stay as they are and `make signoff` still rebuilds release 1.0, while
-`eco/swfence/` holds the RTL and bench patches that make applies to a copy in `build/swfence/src/`.
+Revision 2 adds a software fence (FENCE bit 1, ERROR cause 7), reads ID 0x5FCA0002, and corrects eight cases
+that release 1.0 does not meet (*Sabie-FCA interface specification*, section "Revisions"): a request held in the
+TLB stage follows the fence and the port enable at hand-on, an error response waits for its port's earlier misses,
+the lowest of two TLB entries with one VPN translates, an INV during a load's DATA_S fill leaves one invalidation
+after the data, no wait for room on the down channel times out, the reply FIFO keeps replies that come in
+consecutive `clk_fab` cycles (4 entries and a head register), and a soft access is not sent in the first cycle of a
+register front-end reset. It is built as a functional ECO, `swfence`, on release 1.0's final database: release
+1.0's RTL, bench and scripts stay as they are and `make signoff` still rebuilds release 1.0, while `eco/swfence/`
+holds the RTL and bench patches that make applies to a copy in `build/swfence/src/`.
 `flow/scripts/eco_patch.py` finds the changed logic by comparing the two syntheses cone by cone and proves the
 patched cones with yosys-abc; `flow/scripts/eco_swfence.tcl` places the patch in free sites with every other cell
-held, repairs the touched paths and routes only the touched nets; `flow/scripts/eco_swfence_vt.tcl` then swaps
-cells on the worst setup paths to their SLVT twins on the routed database, with no cell moved and no wire changed.
-Its own sign-off configuration is `signoff/sabie_fca_swfence.toml`, with the same locked limits, a `[frozen]`
-table that starts from release 1.0's final database and the ECO's own targets as goals. The figures below come
-from run `swfence-2` (`runs/2026-12-24-swfence-2.rst`) at commit 2cf5902, on release 1.0's databases as run
-`swfence-1` rebuilt them from an empty build folder.
-
-`signoff run signoff/sabie_fca_swfence.toml --record` on that layout ended **SIGNOFF OPEN**: 28 checks passed and
-equiv is the one open item. Its `tool:` row in `signoff/pending` says why: `signoff`'s proof leaves the next state
-of the request FIFOs' 16 parity bits undecided, release 1.0's logic whose parity tree the patched copy's synthesis
-built in another order. `scripts/equiv_points.py` stands in for it (`make swfence-checks`): yosys-abc `&cec` proves
-those 16 registers' next states and clock gate enables equal between `files.synth` and the final database, and the
-same check fails against release 1.0's synthesis on the fence's registers.
+held, hangs added registers and clock gates on the existing tree, repairs the touched paths and routes only the
+touched nets; `flow/scripts/eco_swfence_vt.tcl` then swaps cells on the worst setup paths to their SLVT twins on the
+routed database, with no cell moved and no wire changed. Its own sign-off configuration is
+`signoff/sabie_fca_swfence.toml`, with the same locked limits, a `[frozen]` table that starts from release 1.0's
+final database and the ECO's own targets as goals.
 
 Closed for release 1.1:
 
 * the RTL and bench patches. `signoff run signoff/sabie_fca_swfence.toml --only lock,design,bench,coverage,mutants`
-  passes on the patched copy (12 runs, coverage, mutants with two survivors as in release 1.0), and the patched
-  bench fails every run on release 1.0's RTL. CI runs these checks too.
-* an independent review of the change (Sabie-FCA design review, section "Revision 2"), whose probes became bench
-  sequences. Its open findings are listed there.
-* the patch: 18 changed cone roots, 2 flops added and 2 moved to another clock, 460 cells added and 102 removed,
-  with every patched root proved equal to the patched RTL's synthesis. It repeats byte for byte, and so does the
-  routed database.
-* on the ECO's layout, every `signoff` check but equiv: frozen (no cell moved), goals, slack (setup and hold at
-  every corner in both modes), clocks, electrical, IR drop, power, DRC, LVS, gate-level simulation, the RTL
-  comparison and the rest. The own checks pass (50 items: the 49 of release 1.0 and `equiv_points`), and the
-  hand-off views in `build/handoff-swfence/` were written and read back with 50 items passing.
+  passes on the patched copy at commit 4a0e892 (12 runs, coverage, mutants with two survivors as in release 1.0),
+  and CI runs these checks too. Each of the six later corrections has a bench sequence that fails without it
+  (Sabie-FCA verification, the table after the runs; run `swfence-3`).
+* an independent review of the software fence (Sabie-FCA design review, section "Revision 2"), whose probes became
+  bench sequences. Its open findings are listed there. The six later corrections have had no such review.
+* the patch of run `swfence-3` (`runs/2026-12-25-swfence-3.rst`) on release 1.0's database, which was rebuilt from
+  an empty build folder byte for byte: 144 changed cone roots, 113 registers and 3 clock gates added, 2 registers
+  moved to another clock, 2,982 cells added and 825 removed, with every patched root proved equal to the patched
+  RTL's synthesis.
 
-The ECO against release 1.0, both from `signoff` and the own checks (release 1.0: run `clean-rebuild`, and for
-the typical and fast corners' setup a `signoff --only slack` of the same layout in run `swfence-2`):
-
-| Figure | Release 1.0 | Release 1.1 (run `swfence-2`) |
-|---|---|---|
-| cells added, removed, moved, resized | (start) | 496, 102, 0, 38 (target at most 575, 102, 0) |
-| nets rerouted | (start) | 1,490 (target at most 2,496) |
-| setup, `func`, slow, typical, fast corner | +6.1, +208.1, +294.1 ps | +5.1, +206.2, +292.6 ps |
-| hold, slow, typical, fast corner | +5.1, +8.0, +2.0 ps | +5.1, +7.9, +2.0 ps |
-| port skew `clk_sys`, slow, typical, fast | 27.9, 21.3, 18.1 ps | 27.8, 21.1, 18.0 ps |
-| clock slew, typical corner | 53.7 ps | 53.7 ps |
-| slew, slow corner | 286.4 ps | 287.6 ps |
-| static IR drop, VDD and VSS | 1.33%, 1.25% | 1.33%, 1.25% |
-| idle and partial-load power, share of full load | 13.0%, 57.6% | 12.9%, 57.4% |
-| SLVT cells | 5.1% | 5.4% |
-| power, workload at the typical corner | 99.4 mW | 99.4 mW |
+The layout of this patch is not finished. In run `swfence-3` (scripts of commit 4057b97) the patch was placed with no base cell moved (largest
+move of a new cell 9.9 um) and repaired, and its routing had stopped three times on pins of untouched nets without
+access points (DRT-1231) and was on its fourth start when this README was written.
+The timing stage, `signoff`, the own checks and the hand-off views have not run on it. Run `swfence-2`
+(`runs/2026-12-24-swfence-2.rst`, commit 2cf5902) signed off the earlier patch, with the software fence and two
+corrections alone, to SIGNOFF OPEN with 28 checks passing and equiv open; its figures do not describe this
+patch.
 
 Open, so release 1.1 is not signed off:
 
-* equiv, as above: the `tool:` row stands, so `signoff run signoff/sabie_fca_swfence.toml --release` cannot pass
-  and was not run.
-* the hand-off manifest of run `swfence-2` names commit 2cf5902 with uncommitted changes (this README and the run
-  record); views from a clean commit come with the release run.
+* the layout of the current patch: routing, the timing stage (setup on repair's estimate was -9.9 ps at
+  `u_port1.u_pipe.fq_issued[1]`, hold -21.4 ps on an untouched path judged on placement estimates), `signoff`,
+  the own checks and the hand-off views.
+* equiv: `signoff/pending` holds a `tool:` row for the request FIFOs' 16 parity bits, which `signoff`'s proof left
+  undecided on run `swfence-2`'s layout, and `scripts/equiv_points.py` stands in (`make swfence-checks`). Until it
+  is run again on this layout, `signoff run signoff/sabie_fca_swfence.toml --release` cannot pass.
 * one clean rebuild of both releases from a fresh clone has not been run.
-* the router stopped twice on pins of untouched nets without access points (DRT-1231), which the recipe routes
-  again; no added or resized cell lies within 3 um of either, and the cause is not known.
-* setup at the slow corner has 5.1 ps of margin, hold at the fast corner 2.0 ps.
+* the router stops on pins of untouched nets without access points (DRT-1231), which the recipe routes again; the
+  cause is not known.
+* the ECO script's repair judges untouched nets on placement estimates rather than release 1.0's extraction (run
+  `swfence-3`, "Placement and repair").
 
 ## Release 1.0
 
@@ -148,7 +135,7 @@ The targets, with the figures of run `clean-rebuild` at commit 6f38c04:
 | partial-load standard-cell power | at most 60% of full load | 57.6% | `scripts/power_ratio.py`, same layout |
 | flops behind clock gates | at least 90% | 96.7% | `scripts/gated_share.py`, synthesized and final netlists |
 | macro enables in idle | under 1% of cycles each | 0.20% tag, 0.00% data | `scripts/macro_enables.py`, RTL idle run, run `clean-rebuild` |
-| control outputs known after each reset (four-state) | none unknown | 0 of 17 unknown (12 of 17 before commit b58cca4) | `scripts/four_state.py`, synthesized netlist |
+| control outputs known after each reset (four-state) | none unknown | 0 of 17 unknown (12 of 17 before commit b58cca4); also 0 of 17 with each reset at the length the integration notes give (`rst_sys_n` at power-up until four `clk_fab` and `clk_reg` edges after the third `clk_sys` edge, every other reset two cycles), run `swfence-3` at commit 727efb1 | `scripts/four_state.py`, synthesized netlist |
 | scan flush through every chain | no mismatch | 16 chains, 23,918 flops, no mismatch | `scripts/scan_flush.py`, final netlist, run `clean-rebuild` |
 | macro area | at least 14,348 um2 | 14,348 um2 (ten macros) | `signoff` size |
 | cells | 91,000 planned, 136,500 ceiling | 82,941 logic cells (buffers and ties aside), 97,093 placed, 16,131 um2 | `signoff` size, run `clean-rebuild` |
