@@ -785,7 +785,8 @@ two apart by ID.
 
        The port enable is taken when a request enters the TLB stage. A request held there by a page fault, or
        waiting to be handed on, across a CTRL write follows the old enable, so one retried after its port was
-       disabled executes.
+       disabled executes. The TLB enable applies at once, so when one write turns off both enables, a request that
+       is handed on after it can still execute, untranslated (PA = VA).
 
        An INV that arrives during the DATA_S fill of the port's GETS, after the first beat, sends "invalidate line"
        for the line ahead of the load data as well as after it.

@@ -180,8 +180,13 @@ analysis uses.
        holds, slow credits, home delays and fabric clock changes at random times.
      - the whole protocol at random
 
-Release 1.1 adds these sequences to the runs above, in the bench patch of the ECO. Each one fails on the RTL of
-revision 2 without the correction that the Revisions table of *Sabie-FCA interface specification* describes.
+Release 1.1 adds these sequences to the runs above, in the bench patch of the ECO. Six of them fail on the RTL of
+revision 2 without the corrections that the Revisions table of *Sabie-FCA interface specification* describes. The
+other four were written against partial corrections, and each fails on its own: ``tlb_ctrl_stream`` on a TLB stage
+that applies the TLB enable at once and the port enable a cycle later, ``tlb_ctrl_held`` on one that follows the new
+enable only for a request held by a fault, ``soft_behind_full_channel`` on a soft access that times out before it
+is sent, and ``reset_reg_in_resume`` on a resume allowed in the first cycle of the front-end reset. Those four
+were not run on the RTL with no correction.
 
 .. list-table::
    :header-rows: 1
@@ -199,6 +204,15 @@ revision 2 without the correction that the Revisions table of *Sabie-FCA interfa
      - ``tlb_retry_disabled``
      - A load stopped by a page fault with two requests behind it, then CTRL disables its port (0x32 and 0x22 on
        port 0, 0x31 and 0x11 on port 1) and the fault is retried. All three requests get error responses.
+   * - tlb
+     - ``tlb_ctrl_held``
+     - A request waits on ``xreq_ready`` in the TLB stage, behind a held miss, while CTRL disables or enables its
+       port, on both ports with the TLB on and off. The waiting request follows the new enable.
+   * - tlb
+     - ``tlb_ctrl_stream``
+     - Port 0 streams TLB hits while one CTRL write turns off the port and its TLB together (0x33 to 0x22), and
+       back, 16 trials each way. Every load gets its translated data or an error response, in one run of each,
+       and no GETS goes out for the untranslated line.
    * - races
      - ``race_inv_in_fill``
      - INV valid 0 to 8 ``clk_sys`` cycles after the first DATA_S flit of the port's GETS, both ports. The fabric
@@ -207,6 +221,10 @@ revision 2 without the correction that the Revisions table of *Sabie-FCA interfa
      - ``queued_writes``
      - Forty plain writes and pushes back to back with ``clk_fab`` at 20 MHz and TIMEOUT 1, 5 and 40. Every write
        is acknowledged without error.
+   * - regs
+     - ``soft_behind_full_channel``
+     - ``clk_fab`` stopped, two plain writes fill the down channel, and a soft read and then a soft write wait 600
+       cycles with TIMEOUT 200. Each is sent once the clock runs and completes without an error code.
    * - fence
      - ``soft_reply_behind_drops``
      - Two replies that must be dropped (wrong seq, bad parity, both) and then the right one in three consecutive
@@ -217,6 +235,12 @@ revision 2 without the correction that the Revisions table of *Sabie-FCA interfa
      - ``rst_reg_n`` at ten positions 9 to 13 cycles after ``reg_req`` of a soft read or write, held 2 to 5
        ``clk_reg`` cycles, TIMEOUT 400 and no reply. A sent access leaves no fence and ERROR 0, and the next soft
        access gets code 5. One that was not sent leaves nothing.
+   * - reset_reg
+     - ``reset_reg_in_resume``
+     - A soft read held after code 4, then its repeat once the fault is aborted, and ``rst_reg_n`` 6 to 15
+       ``clk_sys`` cycles after the repeat's ``reg_req`` (20 trials). The held access is either kept or abandoned
+       as stale, both outcomes occur, another soft access gets code 4 or 5 without being sent, and the reply
+       leaves no fence.
 
 Model counterexamples
 ---------------------
@@ -287,6 +311,16 @@ Limits of the bench
   specification gives the third edge for a domain's own reset, which the bench does not hold to, and for
   ``rst_sys_n`` the fifth ``clk_fab`` edge. So above about 333 MHz a correct tile can fail the bench, at the rare
   ``clk_fab`` phase in which ``rst_sys_n`` reaches ``clk_fab`` two edges after ``clk_sys``. No run has met it.
+- Some release 1.1 sequences find their fault only at a lucky timing. ``tlb_ctrl_stream`` needs the CTRL write
+  to land in the one cycle in which a request is handed on, and saw it in 9 of 16 trials on the RTL it was
+  written against. ``reset_reg_in_resume`` meets the resume cycle in 2 of its 20 trials.
+- The reply FIFO's head register cannot be seen at the pins. Four entries without it pass every run, so its
+  purpose, a free slot back to the fabric one cycle sooner, rests on timing analysis alone.
+- An INV sent between the beats of a DATA_M fill invalidates the row that the first beat installed, and a later
+  forward is then answered without the store. A probe outside the bench showed this at gaps of 0 to 8 cycles, on
+  both revisions. We believe that a home following the protocol never sends that INV, since it collects every
+  sharer's INV_ACK before it sends DATA_M, and the bench's home model reports such an INV as a violation, but the
+  protocol model was not asked.
 - A store with an all-zero mask, or one that rewrites the bytes already there, cannot be seen in the data, so the
   bench accepts it in or out of data returned before its ack.
 - Stores of one port behind a request stopped by a page fault must not go to the faulting request's line, since the

@@ -16,7 +16,7 @@ SWFENCE_HANDOFF ?= $(FCA_ROOT)/build/handoff-swfence
 SWFENCE_RUN     ?= swfence-$(shell git -C $(FCA_ROOT) rev-parse --short=7 HEAD 2>/dev/null || echo unknown)
 
 .PHONY: swfence-source swfence-synth swfence-eco swfence-timing swfence-timing-run swfence-handoff swfence-function \
-  swfence-checks swfence-run swfence-signoff swfence-image
+  swfence-checks swfence-run swfence-frozen swfence-signoff swfence-image
 
 swfence-source:
 	rm -rf $(SWFENCE_SOURCE) && mkdir -p $(SWFENCE_SOURCE)
@@ -94,6 +94,12 @@ swfence-checks:
 
 swfence-run:
 	signoff run $(SWFENCE_CONFIG) $(SIGNOFF_ARGS)
+
+# The [frozen] except list and goals of the sign-off configuration follow the
+# patch; this writes them from its summary and listing, to be committed
+swfence-frozen:
+	$(PYTHON_EXE) $(FCA_ROOT)/flow/scripts/frozen_table.py --summary $(SWFENCE_RESULTS)/eco_patch.json \
+	  --listing $(SWFENCE_RESULTS)/eco_patch.txt --config $(FCA_ROOT)/$(SWFENCE_CONFIG)
 
 # Release 1.0 through its own sign-off, then the ECO through its own
 swfence-signoff: signoff swfence-handoff

@@ -15,9 +15,11 @@ odb = "build/flow/results/asap7/sabie_fca/$variant/6_final.odb"
 gds = "build/flow/results/asap7/sabie_fca/$variant/6_final.gds"
 
 # The ECO: release 1.0's final database is the start. The names under except
-# are, in this order, the gates that the patch removes (eco_patch.py's listing
-# of cells removed), the registers that it adds, the two registers that move
-# to another clock, and the three clock gates that it adds with their buffers.
+# are, in this order, the gates that the patch removes, the registers that it
+# adds, the registers that move to another clock, and the clock gates that it
+# adds with their buffers. The list and the goals below are generated from the
+# patch's summary and listing by flow/scripts/frozen_table.py (make
+# swfence-frozen).
 [frozen]
 start = "build/flow/results/asap7/sabie_fca/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -179,9 +181,9 @@ except = [
 ]
 reason = "gates of the old cones that drive nothing after the patch are removed; the added registers are the s1_error flops of each port, the reply FIFO's two new entries, its wider pointers and its head register, which hang on the tree through their own clock gates where synthesis gave them one; each xreq_error flop now holds the refusal bit, which is clocked every cycle of the port clock"
 
-# The ECO's own targets, derived in the run record from the patch's listing
-# before placement: 2,982 cells added and 3 clock buffers, 825 removed and
-# 6,582 nets touched
+# The ECO's own targets from the patch's listing before placement: a quarter
+# more cells than the patch and its clock buffers add, for repair, the cells
+# that it removes, and twice the nets that it touches
 [[goal]]
 figure = "cells_moved"
 max = 0

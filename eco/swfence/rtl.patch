@@ -342,18 +342,19 @@ index 18d1f7a..282b151 100644
    // port pulses
    logic retry_value;
 diff --git a/rtl/fca_tlb.sv b/rtl/fca_tlb.sv
-index e5c4673..547637d 100644
+index e5c4673..3f8f2fd 100644
 --- a/rtl/fca_tlb.sv
 +++ b/rtl/fca_tlb.sv
-@@ -88,6 +88,7 @@ module fca_tlb #(
+@@ -88,6 +88,8 @@ module fca_tlb #(
    logic [127:0]           s1_data;
    logic [15:0]            s1_mask;
    logic                   s1_error;
 +  logic                   s1_refused;
++  logic                   s1_translate;
    logic                   s1_epoch;
    logic                   s1_stale;
    logic [TLB_ENTRIES-1:0] s1_match;
-@@ -99,8 +100,14 @@ module fca_tlb #(
+@@ -99,8 +101,14 @@ module fca_tlb #(
    logic                   lookup_op;
    logic [TLB_ENTRIES-1:0] match;
    logic [TLB_ENTRIES-1:0] match_allowed;
@@ -369,7 +370,7 @@ index e5c4673..547637d 100644
    assign lookup_vpn = recheck ? s1_addr[38:12] : req_addr[38:12];
    assign lookup_op = recheck ? s1_op : req_op;
  
-@@ -111,6 +118,29 @@ module fca_tlb #(
+@@ -111,6 +119,29 @@ module fca_tlb #(
      end
    end
  
@@ -399,18 +400,20 @@ index e5c4673..547637d 100644
    // stage control
    logic drop;
    logic translated;
-@@ -121,8 +151,8 @@ module fca_tlb #(
+@@ -120,9 +151,9 @@ module fca_tlb #(
+   logic load;
  
    assign drop = s1_valid & (s1_epoch != fab_epoch);
-   assign translated = ~s1_stale & (~tlb_enable | s1_allowed);
+-  assign translated = ~s1_stale & (~tlb_enable | s1_allowed);
 -  assign go = s1_valid & ~drop & ~fault_pending & (s1_error | translated);
 -  assign fault = s1_valid & ~drop & ~fault_pending & ~s1_error & ~s1_stale & tlb_enable & ~s1_allowed;
++  assign translated = ~s1_stale & (~s1_translate | s1_allowed);
 +  assign go = s1_valid & ~drop & ~fault_pending & (s1_refused | translated);
-+  assign fault = s1_valid & ~drop & ~fault_pending & ~s1_refused & ~s1_stale & tlb_enable & ~s1_allowed;
++  assign fault = s1_valid & ~drop & ~fault_pending & ~s1_refused & ~s1_stale & s1_translate & ~s1_allowed;
    assign advance = go & xreq_ready;
    assign load = req_valid & rsv_grant & (~s1_valid | advance);
  
-@@ -176,16 +206,26 @@ module fca_tlb #(
+@@ -176,16 +207,27 @@ module fca_tlb #(
  
    always_ff @(posedge gated_clk) begin
      if (load) begin
@@ -421,14 +424,15 @@ index e5c4673..547637d 100644
      end
    end
  
-+  // The fence and the port enable are sampled in every cycle that the request sits in the stage, not only when it
-+  // loads, so that a request held by a page fault or by xreq_ready follows their values at hand-on. It is refused
-+  // while fenced or disabled and is translated as usual once both allow it.
++  // The fence, the port enable and the TLB enable are sampled in every cycle that the request sits in the stage,
++  // not only when it loads, so that a request held by a page fault or by xreq_ready follows their values at
++  // hand-on. They are sampled together, so a CTRL write takes effect for both enables in the same cycle.
 +  always_ff @(posedge gated_clk) begin
 +    if (load)
 +      s1_refused <= ~req_parity_ok | ~port_enable | fenced;
 +    else
 +      s1_refused <= s1_error | (fault_pending & fault_abort) | fenced | ~port_enable;
++    s1_translate <= tlb_enable;
 +  end
 +
    always_ff @(posedge gated_clk) begin
@@ -440,7 +444,16 @@ index e5c4673..547637d 100644
      end
    end
  
-@@ -210,7 +250,7 @@ module fca_tlb #(
+@@ -200,7 +242,7 @@ module fca_tlb #(
+     end
+   end
+ 
+-  assign pa = tlb_enable ? {ppn, s1_addr[11:4]} : {1'b0, s1_addr[38:4]};
++  assign pa = s1_translate ? {ppn, s1_addr[11:4]} : {1'b0, s1_addr[38:4]};
+ 
+   // outputs
+   assign xreq_valid = go;
+@@ -210,7 +252,7 @@ module fca_tlb #(
    assign xreq_pa = pa;
    assign xreq_data = s1_data;
    assign xreq_mask = s1_mask;

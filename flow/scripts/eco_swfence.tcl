@@ -170,9 +170,117 @@ proc nearest_register {block inst names scan} {
   return [list $nearest $best]
 }
 
-# Each added clock gate takes the clock and test enable nets of the nearest
-# gate that shares its clock, and drives its registers through one buffer of
-# the tree's kind, placed among them
+# The ungated clock net above a register's clock pin: the net that feeds the
+# nearest clock gate on its way to the root, or its own net if none does, and
+# the root net
+proc ungated_clock {net} {
+  set clock $net
+  while 1 {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [list $clock $net]
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+      set clock $net
+    } elseif {[$driver findITerm A] ne "NULL"} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return [list $clock $net]
+    }
+  }
+}
+
+# Registers that a register drives through logic, scan chains aside
+proc capture_registers {block name} {
+  set inst [$block findInst $name]
+  set nets {}
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      lappend nets [$term getNet]
+    }
+  }
+  set seen [dict create]
+  set registers {}
+  for {set level 0} {$level < 12 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach term [$net getITerms] {
+        set sink [$term getInst]
+        if {[$term isOutputSignal] || [[$term getMTerm] getName] eq "SI" || [dict exists $seen [$sink getName]]} {
+          continue
+        }
+        dict set seen [$sink getName] 1
+        set master [$sink getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master isSequential]} {
+          if {[$sink findITerm CLK] ne "NULL"} {
+            lappend registers $sink
+          }
+          continue
+        }
+        foreach out [$sink getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $registers
+}
+
+# Slow-corner arrival in ps of a clock at a pin, "" if untimed
+proc clock_pin_arrival {pin clock} {
+  set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise]
+  if {![dict exists $times $clock slow]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times $clock slow]]
+}
+
+# Ungated clock nets of each root with the arrival at one of their clock pins
+sta::worst_slack_cmd max
+set ungated_nets [dict create]
+set clock_nets [dict create]
+foreach inst [$block getInsts] {
+  set term [$inst findITerm CLK]
+  if {$term eq "NULL" || [$term getNet] eq "NULL" || ![[$inst getMaster] isSequential] ||
+      [dict exists $clock_nets [[$term getNet] getName]]} {
+    continue
+  }
+  set net [$term getNet]
+  dict set clock_nets [$net getName] 1
+  lassign [ungated_clock $net] clock root
+  if {$clock ne $net || [dict exists $ungated_nets [$root getName] [$net getName]]} {
+    continue
+  }
+  set arrival [clock_pin_arrival "[$inst getName]/CLK" [$root getName]]
+  if {$arrival ne ""} {
+    dict set ungated_nets [$root getName] [$net getName] $arrival
+  }
+}
+
+# Each added clock gate takes the test enable net of the nearest gate that
+# shares its clock. Its clock net is chosen for hold: the release's register
+# block clocks many clk_sys registers 100 to 300 ps late, behind one or two
+# gates and delay cells, and the reply FIFO's head register, on a gate at the
+# nearest leaf, missed hold into them by up to 170 ps before repair. The gate
+# hangs on the ungated net whose arrival, plus 50 ps for the gate and its
+# buffer, comes nearest the latest clock of the registers that its own
+# registers drive, so that hold into each of them is met by the clock and
+# setup keeps the rest of the period. A gate whose registers drive none in
+# its clock takes the nearest gate's clock net. Each gate drives its
+# registers through one buffer of the tree's kind, placed among them.
+set gate_delay 50
 set gate_clocks [dict create]
 foreach entry $::eco_new_gates {
   lassign $entry name siblings
@@ -182,6 +290,31 @@ foreach entry $::eco_new_gates {
     error "eco_swfence.tcl: no clock gate shares the clock of $name"
   }
   set clock [[$nearest findITerm CLK] getNet]
+  set root [[lindex [ungated_clock $clock] 1] getName]
+  set target ""
+  foreach register $::eco_new_registers {
+    if {[lindex $register 2] ne $name} {
+      continue
+    }
+    foreach capture [capture_registers $block [lindex $register 0]] {
+      set arrival [clock_pin_arrival "[$capture getName]/CLK" $root]
+      if {$arrival ne "" && ($target eq "" || $arrival > $target)} {
+        set target $arrival
+      }
+    }
+  }
+  if {$target ne ""} {
+    set best_gap ""
+    dict for {net_name arrival} [dict get $ungated_nets $root] {
+      set gap [expr {abs($arrival + $gate_delay - $target)}]
+      if {$best_gap eq "" || $gap < $best_gap} {
+        set clock [$block findNet $net_name]
+        set best_gap $gap
+      }
+    }
+    puts [format "eco_swfence: clock gate %s: latest capture clock %.1f ps, clock net %s at %.1f ps" $name $target \
+      [$clock getName] [dict get $ungated_nets $root [$clock getName]]]
+  }
   [$inst findITerm CLK] connect $clock
   [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
   set gated [odb::dbNet_create $block ${name}_gclk]
@@ -211,8 +344,8 @@ foreach entry $::eco_new_gates {
   lappend new_cells $buffer
   dict set gate_clocks $name $leaves
   lappend ::eco_patch_nets [$clock getName] [$gated getName] [$leaves getName]
-  puts [format "eco_swfence: clock gate %s on clock net %s of %s, %.1f um from it, drives %d registers through %s" \
-    $name [$clock getName] [$nearest getName] [expr {double($best) / $dbu}] $count [$buffer getName]]
+  puts [format "eco_swfence: clock gate %s on clock net %s, test enable of %s %.1f um away, drives %d registers\
+ through %s" $name [$clock getName] [$nearest getName] [expr {double($best) / $dbu}] $count [$buffer getName]]
 }
 
 # Each added register takes the clock and scan enable nets of the nearest
@@ -360,10 +493,16 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Pin swaps, clones and buffer removal would rewire held nets (ODB-0373), so
 # setup repair only sizes and buffers. Repair estimates wires from placement:
 # from global routes it stopped on a touched net whose incremental route
-# reached 1 of its 3 pins (RSZ-0074).
+# reached 1 of its 3 pins (RSZ-0074). That estimate covers every net, so the
+# extraction is read again after the first slew repair: untouched nets are then
+# timed on release 1.0's extraction, and only nets that repair changes are
+# estimated again from placement.
 global_route -start_incremental
 estimate_parasitics -placement
 repair_design -slew_margin 0 -cap_margin 0 -verbose
+read_extraction
+report_worst_slack -max
+report_worst_slack -min
 repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -verbose
 repair_design -slew_margin 0 -cap_margin 0 -verbose

@@ -1,0 +1,78 @@
+#!/usr/bin/env python3
+"""Write the ECO's [frozen] except list and its goals into a sign-off configuration.
+
+The names come from eco_patch.py's summary and listing: the gates that the patch
+removes, the registers that it adds, the registers that move to another clock,
+and the added clock gates with the buffer that eco_swfence.tcl gives each. The
+goals allow repair a quarter more cells than the patch adds, and twice its
+touched nets for the nets that repair and the router's retries add.
+"""
+import argparse
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+
+def except_names(summary, listing):
+    sections = listing.split("## cells removed")
+    if len(sections) != 2:
+        sys.exit("frozen_table: the listing has no section '## cells removed'")
+    removed = re.findall(r"^(\S+)  \S+$", sections[1], re.M)
+    if len(removed) != summary["cells_removed"]:
+        sys.exit(f"frozen_table: the listing names {len(removed)} removed cells, the summary {summary['cells_removed']}")
+    gates = summary["clock_gates_added"]
+    names = removed + summary["registers_added"] + summary["registers_moved_to_another_clock"] + gates
+    names += [gate + "_buffer" for gate in gates]
+    return [name.replace("\\", "") for name in names]
+
+
+def toml_list(names, width=116):
+    lines = []
+    line = " "
+    for name in names:
+        item = json.dumps(name)
+        if len(line) + len(item) + 2 > width:
+            lines.append(line.rstrip())
+            line = " "
+        line += " " + item + ","
+    lines.append(line.rstrip().rstrip(","))
+    return "except = [\n" + "\n".join(lines) + "\n]"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--summary", required=True, help="eco_patch.json")
+    parser.add_argument("--listing", required=True, help="eco_patch.txt")
+    parser.add_argument("--config", required=True, help="sign-off configuration to update in place")
+    options = parser.parse_args()
+
+    summary = json.loads(Path(options.summary).read_text())
+    listing = Path(options.listing).read_text()
+    config = Path(options.config).read_text()
+
+    names = except_names(summary, listing)
+    config, count = re.subn(r"^except = \[\n.*?^\]", lambda match: toml_list(names), config, flags=re.M | re.S)
+    if count != 1:
+        sys.exit(f"frozen_table: {options.config} has {count} except lists, expected 1")
+
+    buffers = len(summary["clock_gates_added"])
+    goals = {
+        "cells_moved": 0,
+        "cells_added": math.floor(1.25 * (summary["cells_added"] + buffers)),
+        "cells_removed": summary["cells_removed"],
+        "nets_rerouted": 2 * summary["nets_touched"],
+    }
+    for figure, limit in goals.items():
+        pattern = rf'(figure = "{figure}"\nmax = )\d+'
+        config, count = re.subn(pattern, lambda match: match.group(1) + str(limit), config)
+        if count != 1:
+            sys.exit(f"frozen_table: {options.config} has {count} goals for {figure}, expected 1")
+
+    Path(options.config).write_text(config)
+    print(f"frozen_table: {len(names)} names, goals " + ", ".join(f"{key} {value}" for key, value in goals.items()))
+
+
+if __name__ == "__main__":
+    main()
