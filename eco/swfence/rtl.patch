@@ -261,7 +261,7 @@ index 56012d1..9aec3b5 100644
      .write_clk          (clk_fab),
      .storage_clk        (clk_fab),
 diff --git a/rtl/fca_reg_control.sv b/rtl/fca_reg_control.sv
-index 18d1f7a..282b151 100644
+index 18d1f7a..f90a05a 100644
 --- a/rtl/fca_reg_control.sv
 +++ b/rtl/fca_reg_control.sv
 @@ -39,6 +39,7 @@ module fca_reg_control (
@@ -333,7 +333,79 @@ index 18d1f7a..282b151 100644
    assign soft_park = exec & park;
    assign soft_collect = exec & collect;
    assign soft_abandon = (state == EXEC) & soft_wait & (front_reset | ~access_request);
-@@ -608,6 +603,7 @@ module fca_reg_control (
+@@ -568,6 +563,21 @@ module fca_reg_control (
+   // control registers
+   logic [5:0] control;
+   logic [1:0][26:0] vpn_hold;
++  logic tlb_enable_write;
++  logic [1:0] tlb_enable_next;
++
++  // The TLB stage registers the port enable before it acts on a request, so the TLB enables of a CTRL write are
++  // written one cycle after the port enables. Both then apply from the same hand-on.
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      tlb_enable_write <= 1'b0;
++    end else begin
++      tlb_enable_write <= control_go & ctrl_write;
++    end
++    if (control_go & ctrl_write) begin
++      tlb_enable_next <= access_copy_wdata[5:4];
++    end
++  end
+ 
+   always_ff @(posedge clk) begin
+     if (reset) begin
+@@ -577,26 +587,31 @@ module fca_reg_control (
+       irq_mask <= '0;
+       tlb_index <= '0;
+       vpn_hold <= '0;
+-    end else if (control_go) begin
+-      if (ctrl_write) begin
+-        control <= access_copy_wdata[5:0];
+-      end
+-      if (home_write) begin
+-        home_node[0] <= access_copy_wdata[5:0];
+-        home_node[1] <= access_copy_wdata[13:8];
+-      end
+-      if (timeout_write) begin
+-        timeout <= access_copy_wdata[15:0];
+-      end
+-      if (mask_write) begin
+-        irq_mask <= access_copy_wdata[2:0];
++    end else begin
++      if (tlb_enable_write) begin
++        control[5:4] <= tlb_enable_next;
+       end
+-      for (int p = 0; p < 2; p++) begin
+-        if (index_write[p]) begin
+-          tlb_index[p] <= access_copy_wdata[4:0];
++      if (control_go) begin
++        if (ctrl_write) begin
++          control[3:0] <= access_copy_wdata[3:0];
++        end
++        if (home_write) begin
++          home_node[0] <= access_copy_wdata[5:0];
++          home_node[1] <= access_copy_wdata[13:8];
++        end
++        if (timeout_write) begin
++          timeout <= access_copy_wdata[15:0];
+         end
+-        if (vpn_write[p]) begin
+-          vpn_hold[p] <= access_copy_wdata[26:0];
++        if (mask_write) begin
++          irq_mask <= access_copy_wdata[2:0];
++        end
++        for (int p = 0; p < 2; p++) begin
++          if (index_write[p]) begin
++            tlb_index[p] <= access_copy_wdata[4:0];
++          end
++          if (vpn_write[p]) begin
++            vpn_hold[p] <= access_copy_wdata[26:0];
++          end
+         end
+       end
+     end
+@@ -608,6 +623,7 @@ module fca_reg_control (
    assign tlb_write_vpn = vpn_hold;
    assign tlb_write_word = access_copy_wdata[30:0];
    assign fence_clear = control_go & fence_write & access_copy_wdata[0];
@@ -342,19 +414,18 @@ index 18d1f7a..282b151 100644
    // port pulses
    logic retry_value;
 diff --git a/rtl/fca_tlb.sv b/rtl/fca_tlb.sv
-index e5c4673..3f8f2fd 100644
+index e5c4673..547637d 100644
 --- a/rtl/fca_tlb.sv
 +++ b/rtl/fca_tlb.sv
-@@ -88,6 +88,8 @@ module fca_tlb #(
+@@ -88,6 +88,7 @@ module fca_tlb #(
    logic [127:0]           s1_data;
    logic [15:0]            s1_mask;
    logic                   s1_error;
 +  logic                   s1_refused;
-+  logic                   s1_translate;
    logic                   s1_epoch;
    logic                   s1_stale;
    logic [TLB_ENTRIES-1:0] s1_match;
-@@ -99,8 +101,14 @@ module fca_tlb #(
+@@ -99,8 +100,14 @@ module fca_tlb #(
    logic                   lookup_op;
    logic [TLB_ENTRIES-1:0] match;
    logic [TLB_ENTRIES-1:0] match_allowed;
@@ -370,7 +441,7 @@ index e5c4673..3f8f2fd 100644
    assign lookup_vpn = recheck ? s1_addr[38:12] : req_addr[38:12];
    assign lookup_op = recheck ? s1_op : req_op;
  
-@@ -111,6 +119,29 @@ module fca_tlb #(
+@@ -111,6 +118,29 @@ module fca_tlb #(
      end
    end
  
@@ -400,20 +471,18 @@ index e5c4673..3f8f2fd 100644
    // stage control
    logic drop;
    logic translated;
-@@ -120,9 +151,9 @@ module fca_tlb #(
-   logic load;
+@@ -121,8 +151,8 @@ module fca_tlb #(
  
    assign drop = s1_valid & (s1_epoch != fab_epoch);
--  assign translated = ~s1_stale & (~tlb_enable | s1_allowed);
+   assign translated = ~s1_stale & (~tlb_enable | s1_allowed);
 -  assign go = s1_valid & ~drop & ~fault_pending & (s1_error | translated);
 -  assign fault = s1_valid & ~drop & ~fault_pending & ~s1_error & ~s1_stale & tlb_enable & ~s1_allowed;
-+  assign translated = ~s1_stale & (~s1_translate | s1_allowed);
 +  assign go = s1_valid & ~drop & ~fault_pending & (s1_refused | translated);
-+  assign fault = s1_valid & ~drop & ~fault_pending & ~s1_refused & ~s1_stale & s1_translate & ~s1_allowed;
++  assign fault = s1_valid & ~drop & ~fault_pending & ~s1_refused & ~s1_stale & tlb_enable & ~s1_allowed;
    assign advance = go & xreq_ready;
    assign load = req_valid & rsv_grant & (~s1_valid | advance);
  
-@@ -176,16 +207,27 @@ module fca_tlb #(
+@@ -176,16 +206,26 @@ module fca_tlb #(
  
    always_ff @(posedge gated_clk) begin
      if (load) begin
@@ -424,15 +493,14 @@ index e5c4673..3f8f2fd 100644
      end
    end
  
-+  // The fence, the port enable and the TLB enable are sampled in every cycle that the request sits in the stage,
-+  // not only when it loads, so that a request held by a page fault or by xreq_ready follows their values at
-+  // hand-on. They are sampled together, so a CTRL write takes effect for both enables in the same cycle.
++  // The fence and the port enable are sampled in every cycle that the request sits in the stage, not only when it
++  // loads, so that a request held by a page fault or by xreq_ready follows their values at hand-on. It is refused
++  // while fenced or disabled and is translated as usual once both allow it.
 +  always_ff @(posedge gated_clk) begin
 +    if (load)
 +      s1_refused <= ~req_parity_ok | ~port_enable | fenced;
 +    else
 +      s1_refused <= s1_error | (fault_pending & fault_abort) | fenced | ~port_enable;
-+    s1_translate <= tlb_enable;
 +  end
 +
    always_ff @(posedge gated_clk) begin
@@ -444,16 +512,7 @@ index e5c4673..3f8f2fd 100644
      end
    end
  
-@@ -200,7 +242,7 @@ module fca_tlb #(
-     end
-   end
- 
--  assign pa = tlb_enable ? {ppn, s1_addr[11:4]} : {1'b0, s1_addr[38:4]};
-+  assign pa = s1_translate ? {ppn, s1_addr[11:4]} : {1'b0, s1_addr[38:4]};
- 
-   // outputs
-   assign xreq_valid = go;
-@@ -210,7 +252,7 @@ module fca_tlb #(
+@@ -210,7 +250,7 @@ module fca_tlb #(
    assign xreq_pa = pa;
    assign xreq_data = s1_data;
    assign xreq_mask = s1_mask;
