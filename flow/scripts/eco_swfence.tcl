@@ -170,11 +170,10 @@ proc nearest_register {block inst names scan} {
   return [list $nearest $best]
 }
 
-# The ungated clock net above a register's clock pin: the net that feeds the
-# nearest clock gate on its way to the root, or its own net if none does, and
-# the root net
-proc ungated_clock {net} {
-  set clock $net
+# The clock gates between a clock net and its root, nearest first, and the
+# root net's name last
+proc clock_gates {net} {
+  set gates {}
   while 1 {
     set driver ""
     foreach term [$net getITerms] {
@@ -183,15 +182,15 @@ proc ungated_clock {net} {
       }
     }
     if {$driver eq ""} {
-      return [list $clock $net]
+      return [concat $gates [list [$net getName]]]
     }
     if {[string match ICG* [[$driver getMaster] getName]]} {
+      lappend gates [$driver getName]
       set net [[$driver findITerm CLK] getNet]
-      set clock $net
     } elseif {[$driver findITerm A] ne "NULL"} {
       set net [[$driver findITerm A] getNet]
     } else {
-      return [list $clock $net]
+      return [concat $gates [list [$net getName]]]
     }
   }
 }
@@ -247,9 +246,10 @@ proc clock_pin_arrival {pin clock} {
   return [sta::time_sta_ui [dict get $times $clock slow]]
 }
 
-# Ungated clock nets of each root with the arrival at one of their clock pins
+# Clock nets by the gates above them, with the arrival at one of their clock
+# pins
 sta::worst_slack_cmd max
-set ungated_nets [dict create]
+set domain_nets [dict create]
 set clock_nets [dict create]
 foreach inst [$block getInsts] {
   set term [$inst findITerm CLK]
@@ -259,13 +259,10 @@ foreach inst [$block getInsts] {
   }
   set net [$term getNet]
   dict set clock_nets [$net getName] 1
-  lassign [ungated_clock $net] clock root
-  if {$clock ne $net || [dict exists $ungated_nets [$root getName] [$net getName]]} {
-    continue
-  }
-  set arrival [clock_pin_arrival "[$inst getName]/CLK" [$root getName]]
+  set domain [clock_gates $net]
+  set arrival [clock_pin_arrival "[$inst getName]/CLK" [lindex $domain end]]
   if {$arrival ne ""} {
-    dict set ungated_nets [$root getName] [$net getName] $arrival
+    dict set domain_nets $domain [$net getName] $arrival
   }
 }
 
@@ -274,12 +271,13 @@ foreach inst [$block getInsts] {
 # block clocks many clk_sys registers 100 to 300 ps late, behind one or two
 # gates and delay cells, and the reply FIFO's head register, on a gate at the
 # nearest leaf, missed hold into them by up to 170 ps before repair. The gate
-# hangs on the ungated net whose arrival, plus 50 ps for the gate and its
-# buffer, comes nearest the latest clock of the registers that its own
-# registers drive, so that hold into each of them is met by the clock and
-# setup keeps the rest of the period. A gate whose registers drive none in
-# its clock takes the nearest gate's clock net. Each gate drives its
-# registers through one buffer of the tree's kind, placed among them.
+# hangs on a clock net behind the same gates as the nearest gate's, the one
+# whose arrival, plus 50 ps for the gate and its buffer, comes nearest the
+# latest clock of the registers that its own registers drive, so that hold
+# into each of them is met by the clock and setup keeps the rest of the
+# period. A gate whose registers drive none in its clock takes the nearest
+# gate's clock net. Each gate drives its registers through one buffer of the
+# tree's kind, placed among them.
 set gate_delay 50
 set gate_clocks [dict create]
 foreach entry $::eco_new_gates {
@@ -290,7 +288,8 @@ foreach entry $::eco_new_gates {
     error "eco_swfence.tcl: no clock gate shares the clock of $name"
   }
   set clock [[$nearest findITerm CLK] getNet]
-  set root [[lindex [ungated_clock $clock] 1] getName]
+  set domain [clock_gates $clock]
+  set root [lindex $domain end]
   set target ""
   foreach register $::eco_new_registers {
     if {[lindex $register 2] ne $name} {
@@ -303,9 +302,9 @@ foreach entry $::eco_new_gates {
       }
     }
   }
-  if {$target ne ""} {
+  if {$target ne "" && [dict exists $domain_nets $domain]} {
     set best_gap ""
-    dict for {net_name arrival} [dict get $ungated_nets $root] {
+    dict for {net_name arrival} [dict get $domain_nets $domain] {
       set gap [expr {abs($arrival + $gate_delay - $target)}]
       if {$best_gap eq "" || $gap < $best_gap} {
         set clock [$block findNet $net_name]
@@ -313,7 +312,7 @@ foreach entry $::eco_new_gates {
       }
     }
     puts [format "eco_swfence: clock gate %s: latest capture clock %.1f ps, clock net %s at %.1f ps" $name $target \
-      [$clock getName] [dict get $ungated_nets $root [$clock getName]]]
+      [$clock getName] [dict get $domain_nets $domain [$clock getName]]]
   }
   [$inst findITerm CLK] connect $clock
   [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
