@@ -40,6 +40,7 @@ swfence-eco: flow-eco swfence-synth
 	$(STAGE) --name swfence_eco --after $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/swfence_synth.sha \
 	  --inputs $(FLOW_BACKEND) flow/swfence_eco.mk flow/scripts/eco_netlist.tcl flow/scripts/eco_patch.py \
 	  flow/scripts/eco_swfence.tcl flow/scripts/eco_swfence_route.tcl flow/scripts/eco_guides.tcl \
+	  eco/swfence/access_pins.txt \
 	  --outputs $(SWFENCE_RESULTS)/eco_routed.odb -- \
 	  $(MAKE) --no-print-directory -f $(FCA_ROOT)/Makefile swfence-eco-run
 

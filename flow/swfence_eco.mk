@@ -40,11 +40,13 @@ swfence-eco-run:
 	  FCA_ECO_PATCH=$(SWFENCE_RESULTS)/eco_patch.tcl FCA_ECO_EDITS=$(SWFENCE_RESULTS)/eco_edits.odb \
 	  FCA_ECO_OUTPUT=$(SWFENCE_RESULTS)/6_1_fill.odb FCA_ECO_TOUCHED=$(SWFENCE_RESULTS)/eco_touched_nets.txt \
 	  $(ORFS) FLOW_VARIANT=swfence run RUN_SCRIPT=$(FCA_ROOT)/flow/scripts/eco_swfence.tcl RUN_LOG_NAME_STEM=eco_swfence
-	rm -f $(SWFENCE_RESULTS)/eco_access_pins.txt
+	grep -v '^#' $(FCA_ROOT)/eco/swfence/access_pins.txt > $(SWFENCE_RESULTS)/eco_access_pins.txt
 	$(MAKE) --no-print-directory -f $(FCA_ROOT)/Makefile swfence-route
 
 # The router can stop on a pin of an untouched net that has lost its access
-# point (DRT-1231); that net is then routed again as well, up to five times
+# point (DRT-1231); that net is then routed again as well, up to five times.
+# The pins that earlier runs met are in eco/swfence/access_pins.txt, and their
+# nets are routed again from the first start.
 SWFENCE_ROUTE_LOG = $(FLOW_WORK)/logs/asap7/sabie_fca/swfence/eco_swfence_route.log
 swfence-route:
 	for attempt in 1 2 3 4 5; do \
