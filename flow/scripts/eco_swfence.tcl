@@ -493,13 +493,40 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # setup repair only sizes and buffers. Repair estimates wires from placement:
 # from global routes it stopped on a touched net whose incremental route
 # reached 1 of its 3 pins (RSZ-0074). That estimate covers every net, so the
-# extraction is read again after the first slew repair: untouched nets are then
-# timed on release 1.0's extraction, and only nets that repair changes are
-# estimated again from placement.
+# extraction is read again after the first slew repair, and untouched nets are
+# timed on release 1.0's extraction. Reading it drops the estimates of every
+# net that it does not hold, which left the patch's nets with their pin loads
+# alone (a 95 um net read 0.5 fF, and setup came out 330 ps worse once
+# routed), so the new and touched nets are estimated again one by one.
+proc estimate_changed_nets {block base_nets touched} {
+  set count 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || ([dict exists $base_nets $name] && ![dict exists $touched $name])} {
+      continue
+    }
+    set terms [$net getITerms]
+    if {[llength $terms]} {
+      set term [lindex $terms 0]
+      set pin [sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    } elseif {[llength [$net getBTerms]]} {
+      set pin [sta::find_pin [[lindex [$net getBTerms] 0] getName]]
+    } else {
+      continue
+    }
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco_swfence.tcl: no timing pin found on net $name"
+    }
+    est::estimate_parasitic_net [get_nets -of_objects $pin]
+    incr count
+  }
+  puts "eco_swfence: $count new and touched nets estimated from placement"
+}
 global_route -start_incremental
 estimate_parasitics -placement
 repair_design -slew_margin 0 -cap_margin 0 -verbose
 read_extraction
+estimate_changed_nets $block $base_nets $touched
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
