@@ -1,0 +1,89 @@
+Run swfence-4: the six corrections laid out, with a seventh from their review
+=============================================================================
+
+This run took the ECO ``swfence`` from run ``swfence-3``'s unfinished layout to a routed database. On the way an
+independent review of the six corrections found a seventh case, the review's gaps became four bench sequences, and
+four faults of the ECO script came out and were mended. Release 1.0's databases from run ``swfence-3`` stayed in
+the build folder, and every stage of release 1.0 was kept by its stamp.
+
+The review and the seventh correction
+-------------------------------------
+
+A reviewer who had not written the corrections read them against the fault reports and the interface
+specification, and probed them with sequences of its own. It found all six complete for the cases reported, and
+found one more case of the second: the TLB stage took the port enable from a register sampled in every cycle, but
+the TLB enable straight from CTRL. After one CTRL write that turns off both (0x33 to 0x22), a request handed on in
+the next cycle went out on the disabled port untranslated, as a GETS at PA = VA. The probe saw it in 8 of 20 trials
+on revision 2 and 4 of 20 on revision 1.
+
+The first mend sampled the TLB enable in the TLB stage too. It put a new register in front of the translated
+address, and the patch of that synthesis changed 1,115 cone roots where the previous one changed 144, so the run
+was stopped during the proof. The mend that counts writes CTRL's TLB enable bits one ``clk_sys`` cycle after its
+port enable bits, from a registered copy of the write, in ``fca_reg_control``. The TLB stage then meets both
+changes at the same hand-on, and the flops keep their names::
+
+   eco_patch: 27031 roots; 110 differ in simulation, 15613 others differ in structure and yosys-abc finds 36 of them changed
+   eco_patch: yosys-abc proves the 266 patched roots equal to the new synthesis
+   eco_patch: 116 registers and 4 clock gates added, 2 registers move to another clock
+   eco_patch: 146 changed roots, 2592 cells added, 811 removed, 5922 nets touched
+
+The review also named sequences that the bench lacked, each shown by a partial correction that the bench passed.
+The bench patch now has ``tlb_ctrl_stream`` (14 errors on the previous RTL), ``tlb_ctrl_held`` (4 errors on a TLB
+stage that follows the new enable only for held requests), ``soft_behind_full_channel`` (2 errors when a soft
+access times out before it is sent) and ``reset_reg_in_resume`` (8 errors when a resume is allowed in the first
+cycle of the front-end reset). ``signoff run signoff/sabie_fca_swfence.toml --only
+lock,design,bench,coverage,mutants`` passes on the patched copy at commit 2b2a823 (bench 17 items, coverage 3,
+mutants with the same two survivors as before).
+
+Weaknesses that the review found and that stay:
+
+* Four entries of the reply FIFO without the head register pass every run and probe, so the head register's
+  purpose rests on timing alone.
+* ``tlb_ctrl_stream`` meets the faulty cycle in 9 of 16 trials, and ``reset_reg_in_resume`` meets the resume cycle
+  in 2 of 20.
+* An INV injected between the beats of a DATA_M fill invalidates the row that beat 0 installed, and a later forward
+  is answered without the store, on both revisions. The bench's home model reports such an INV as a protocol
+  violation, and we believe no home that follows the protocol sends it, but the protocol model was not asked.
+
+The ECO script
+--------------
+
+Four faults of ``flow/scripts/eco_swfence.tcl`` were found in this run, each on a trial that was stopped:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Fault
+     - Effect and mend
+   * - Repair estimated every net from placement
+     - Hold repair saw 1,691 endpoints and ended at -21.4 ps on an untouched path (run ``swfence-3``). The
+       extraction is read again after the first slew repair.
+   * - Reading the extraction drops the estimates of the nets that it does not hold
+     - The patch's nets were judged on their pin loads: a 95 um net read 0.5 fF. Repair ended at -9.9 ps setup
+       and +2.0 ps hold, and the routed database read -333.5 ps setup (``u_regs.u_fence.error_code[2]``) and
+       -54.4 ps hold. Each new or touched net is estimated again with ``est::estimate_parasitic_net``, and setup
+       before repair then reads -355.6 ps, as the routed database did.
+   * - An added clock gate hung on the nearest leaf
+     - The reply FIFO's head register launched about 280 ps before the register block's delayed captures, and
+       hold repair stopped at -26 ps. A gate now hangs on the clock net whose arrival, plus 50 ps, comes nearest
+       the latest clock of the registers that its registers drive.
+   * - That choice ignored clock gates above the net
+     - The fourth gate, for two registers on the register block's gated clock, went above the block's gate. The
+       candidate nets are now those behind the same gates as the nearest sibling gate's clock net.
+
+Routing also gained a list of four pins (``eco/swfence/access_pins.txt``) that stopped the router with DRT-1231
+in runs ``swfence-1``, ``swfence-3`` and this one. Their nets are routed again from the first start, and the first
+start of the routed database above ran clean (0 markers, 0 antenna violations, 32:51 in detailed routing at 8
+threads, peak 38.6 GB).
+
+The layout
+----------
+
+With the fourth mend, setup before repair read -355.6 ps and hold -140.9 ps on the patch's paths, close to what
+the first routed database showed. Repair inserted 45 slew buffers in 11 nets, 88 setup buffers and 168 resizes
+(124 of them threshold voltage), and 95 hold buffers, after which hold stood at +2.0 ps, release 1.0's own worst,
+on an untouched path. Nine base cells that repair had made wider took their old master back, the new cells were
+legalized with every base cell held (largest move 4.9 um), and 2,824 cells were added in all, with 5,396 nets to
+route. The first routing start stopped with DRT-1231 on ``u_port1.u_pipe.twb_row[82]``'s SE pin, an untouched net
+not met before, in its first optimization iteration, and the recipe started again with that net added.

@@ -16,56 +16,55 @@ The tile is implemented flat in ASAP7 as one level, `sabie_fca`, with ten SRAM m
 ## Release 1.1, in progress
 
 Revision 2 adds a software fence (FENCE bit 1, ERROR cause 7), reads ID 0x5FCA0002, and corrects eight cases
-that release 1.0 does not meet (*Sabie-FCA interface specification*, section "Revisions"): a request held in the
-TLB stage follows the fence and the port enable at hand-on, an error response waits for its port's earlier misses,
-the lowest of two TLB entries with one VPN translates, an INV during a load's DATA_S fill leaves one invalidation
-after the data, no wait for room on the down channel times out, the reply FIFO keeps replies that come in
-consecutive `clk_fab` cycles (4 entries and a head register), and a soft access is not sent in the first cycle of a
-register front-end reset. It is built as a functional ECO, `swfence`, on release 1.0's final database: release
-1.0's RTL, bench and scripts stay as they are and `make signoff` still rebuilds release 1.0, while `eco/swfence/`
-holds the RTL and bench patches that make applies to a copy in `build/swfence/src/`.
-`flow/scripts/eco_patch.py` finds the changed logic by comparing the two syntheses cone by cone and proves the
-patched cones with yosys-abc; `flow/scripts/eco_swfence.tcl` places the patch in free sites with every other cell
-held, hangs added registers and clock gates on the existing tree, repairs the touched paths and routes only the
-touched nets; `flow/scripts/eco_swfence_vt.tcl` then swaps cells on the worst setup paths to their SLVT twins on the
-routed database, with no cell moved and no wire changed. Its own sign-off configuration is
-`signoff/sabie_fca_swfence.toml`, with the same locked limits, a `[frozen]` table that starts from release 1.0's
-final database and the ECO's own targets as goals.
+that release 1.0 does not meet (*Sabie-FCA interface specification*, section "Revisions"): a request in the TLB
+stage follows the fence and the port enable at hand-on, and one CTRL write changes its port enable and TLB enable
+for the same hand-on, an error response waits for its port's earlier misses, the lowest of two TLB entries with
+one VPN translates, an INV during a load's DATA_S fill leaves one invalidation after the data, no wait for room on
+the down channel times out, the reply FIFO keeps replies that come in consecutive `clk_fab` cycles (4 entries and a
+head register), and a soft access is not sent in the first cycle of a register front-end reset. It is built as a
+functional ECO, `swfence`, on release 1.0's final database: release 1.0's RTL, bench and scripts stay as they are
+and `make signoff` still rebuilds release 1.0, while `eco/swfence/` holds the RTL and bench patches that make
+applies to a copy in `build/swfence/src/`. `flow/scripts/eco_patch.py` finds the changed logic by comparing the two
+syntheses cone by cone and proves the patched cones with yosys-abc; `flow/scripts/eco_swfence.tcl` places the patch
+in free sites with every other cell held, hangs added registers and clock gates on the existing tree, repairs the
+touched paths and routes only the touched nets; `flow/scripts/eco_swfence_vt.tcl` then swaps cells on the worst
+setup paths to their SLVT twins on the routed database, with no cell moved and no wire changed. Its own sign-off
+configuration is `signoff/sabie_fca_swfence.toml`, with the same locked limits, a `[frozen]` table that starts from
+release 1.0's final database and the ECO's own targets as goals, both written by `make swfence-frozen` from the
+patch's listing.
 
 Closed for release 1.1:
 
 * the RTL and bench patches. `signoff run signoff/sabie_fca_swfence.toml --only lock,design,bench,coverage,mutants`
-  passes on the patched copy at commit 4a0e892 (12 runs, coverage, mutants with two survivors as in release 1.0),
-  and CI runs these checks too. Each of the six later corrections has a bench sequence that fails without it
-  (Sabie-FCA verification, the table after the runs; run `swfence-3`).
-* an independent review of the software fence (Sabie-FCA design review, section "Revision 2"), whose probes became
-  bench sequences. Its open findings are listed there. The six later corrections have had no such review.
-* the patch of run `swfence-3` (`runs/2026-12-25-swfence-3.rst`) on release 1.0's database, which was rebuilt from
-  an empty build folder byte for byte: 144 changed cone roots, 113 registers and 3 clock gates added, 2 registers
-  moved to another clock, 2,982 cells added and 825 removed, with every patched root proved equal to the patched
-  RTL's synthesis.
+  passes on the patched copy at commit 2b2a823 (12 runs, coverage, mutants with two survivors as in release 1.0),
+  and CI runs these checks too. Each correction has a bench sequence that fails without it, or without part of it
+  (Sabie-FCA verification, the table after the runs; runs `swfence-3` and `swfence-4`).
+* independent reviews of the software fence (Sabie-FCA design review, section "Revision 2") and of the later
+  corrections (run `swfence-4`). Their probes became bench sequences, and what they found and was not mended is
+  listed in the design review and in Sabie-FCA verification, section "Limits of the bench".
+* the patch of run `swfence-4` (`runs/2026-12-25-swfence-4.rst`) on release 1.0's database: 146 changed cone roots,
+  116 registers and 4 clock gates added, 2 registers moved to another clock, 2,592 cells added and 811 removed, with
+  all 266 patched roots proved equal to the patched RTL's synthesis.
 
-The layout of this patch is not finished. In run `swfence-3` (scripts of commit 4057b97) the patch was placed with no base cell moved (largest
-move of a new cell 9.9 um) and repaired, and its routing had stopped three times on pins of untouched nets without
-access points (DRT-1231) and was on its fourth start when this README was written.
-The timing stage, `signoff`, the own checks and the hand-off views have not run on it. Run `swfence-2`
-(`runs/2026-12-24-swfence-2.rst`, commit 2cf5902) signed off the earlier patch, with the software fence and two
-corrections alone, to SIGNOFF OPEN with 28 checks passing and equiv open; its figures do not describe this
-patch.
+The layout of this patch is not finished. In run `swfence-4` (scripts of commit 919e213) it was placed with no base
+cell moved, repaired on release 1.0's extraction for untouched nets and placement estimates for the rest, and was
+being routed when this README was written. An earlier layout of the same patch (commit fd5136e) routed clean, but
+its repair had judged the patch's nets without their wires, and it read -333.5 ps setup and -54.4 ps hold once
+extracted; that layout is not kept. The timing stage, `signoff`, the own checks and the hand-off views have not run
+on the current layout. Run `swfence-2` (`runs/2026-12-24-swfence-2.rst`, commit 2cf5902) signed off the earlier
+patch, with the software fence and two corrections alone, to SIGNOFF OPEN with 28 checks passing and equiv open;
+its figures do not describe this patch.
 
 Open, so release 1.1 is not signed off:
 
-* the layout of the current patch: routing, the timing stage (setup on repair's estimate was -9.9 ps at
-  `u_port1.u_pipe.fq_issued[1]`, hold -21.4 ps on an untouched path judged on placement estimates), `signoff`,
-  the own checks and the hand-off views.
+* the layout of the current patch: routing, the timing stage, `signoff`, the own checks and the hand-off views.
 * equiv: `signoff/pending` holds a `tool:` row for the request FIFOs' 16 parity bits, which `signoff`'s proof left
-  undecided on run `swfence-2`'s layout, and `scripts/equiv_points.py` stands in (`make swfence-checks`). Until it
-  is run again on this layout, `signoff run signoff/sabie_fca_swfence.toml --release` cannot pass.
+  undecided on run `swfence-2`'s layout, and `scripts/equiv_points.py` stands in (`make swfence-checks`). It has
+  not been tried again on this patch, so `signoff run signoff/sabie_fca_swfence.toml --release` cannot pass.
 * one clean rebuild of both releases from a fresh clone has not been run.
-* the router stops on pins of untouched nets without access points (DRT-1231), which the recipe routes again; the
+* the router stops on pins of untouched nets without access points (DRT-1231). The pins met so far are listed in
+  `eco/swfence/access_pins.txt` and routed again from the first start, and the recipe routes any new one again; the
   cause is not known.
-* the ECO script's repair judges untouched nets on placement estimates rather than release 1.0's extraction (run
-  `swfence-3`, "Placement and repair").
 
 ## Release 1.0
 
