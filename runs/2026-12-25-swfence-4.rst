@@ -86,4 +86,86 @@ the first routed database showed. Repair inserted 45 slew buffers in 11 nets, 88
 on an untouched path. Nine base cells that repair had made wider took their old master back, the new cells were
 legalized with every base cell held (largest move 4.9 um), and 2,824 cells were added in all, with 5,396 nets to
 route. The first routing start stopped with DRT-1231 on ``u_port1.u_pipe.twb_row[82]``'s SE pin, an untouched net
-not met before, in its first optimization iteration, and the recipe started again with that net added.
+not met before, in its first optimization iteration, and the recipe started again with that net added. The
+second start routed the 5,401 nets clean (10,447 violations after the first iteration, 0 after the ninth, 30:51 in
+detailed routing at 8 threads, peak 38.6 GB, 0 antenna violations).
+
+``make swfence-timing`` then extracted the routed database and swapped 32 cells to their SLVT twins, 23 of them on
+the register read data (``u_regs.u_control.access_rdata``) and 7 on the ports' ``w_inval`` paths::
+
+   eco_swfence_vt: start, setup -36.78 ps, hold 1.89 ps, target setup 5.00 ps, hold floor 1.50 ps
+   eco_swfence_vt: 32 cells swapped, setup 5.99 ps, hold 1.89 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Database (flow's view, slow and fast corners)
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Router markers
+   * - release 1.0 (``eco/6_final.odb``)
+     - +6.1
+     - +2.0
+     - 0
+   * - first layout, repair blind to the patch's wires
+     - -333.5
+     - -54.4
+     - 0
+   * - this layout, routed and extracted
+     - -36.8
+     - +1.9
+     - 0
+   * - this layout after 32 SLVT swaps (``swfence/6_final.odb``)
+     - +6.0
+     - +1.9
+     - 0
+
+.. image:: 2026-12-25-swfence-4.png
+   :width: 480
+   :alt: sabie_fca after the ECO swfence of run swfence-4, with no router markers
+
+Sign-off of this layout
+-----------------------
+
+``signoff run signoff/sabie_fca_swfence.toml --only
+frozen,goals,slack,corners,parasitics,clocks,electrical,routing,antenna,placement,equiv,crossings,structure -j 12
+--out build/signoff/swfence-layout`` at commit 919e213, on ``swfence/6_final.odb``::
+
+   PASS  placement    4 of 4 items passed, 62 s
+   PASS  structure    7 of 7 items passed, 66 s
+   PASS  frozen       7 of 7 items passed, 198 s
+   OPEN  equiv        5 of 6 items passed, 199 s
+   PASS  parasitics   3 of 3 items passed, 235 s
+   FAIL  electrical   11 of 13 items passed, 235 s
+           fail slew/func/SS: 2 pins over; worst eco_swfence_cell_1566/B2 0.3202 ns (at most 0.32), eco_swfence_cell_1471/A1 0.32 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 238 s
+   PASS  corners      11 of 11 items passed, 238 s
+   PASS  crossings    11 of 11 items passed, 281 s
+
+Worst slack at sign-off, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Mode
+     - Setup SS
+     - Hold FF
+     - Hold SS
+   * - func
+     - +6.0
+     - +1.9
+     - +3.5
+   * - shift
+     - +1272.1
+     - +1.9
+     - +3.5
+
+equiv, tried again with signoff 1.6d, leaves the same 16 parity bits of the request FIFOs undecided as in run
+``swfence-2``, so its ``tool:`` row in ``signoff/pending`` stands and ``scripts/equiv_points.py`` stands in.
+
+Two pins of the patch's cells miss the slew limit of 320 ps at the slow corner, by 0.2 ps and by less than 0.1 ps. Repair held
+slew to the flow's 300 ps on placement estimates, and the routed wires came out longer. The timing stage swaps
+cells only for setup, so it did not see them. The next step is to let it take the SLVT twin of a driver whose load
+pins are over 310 ps, as it does for setup, and run the timing stage again.

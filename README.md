@@ -46,25 +46,31 @@ Closed for release 1.1:
   116 registers and 4 clock gates added, 2 registers moved to another clock, 2,592 cells added and 811 removed, with
   all 266 patched roots proved equal to the patched RTL's synthesis.
 
-The layout of this patch is not finished. In run `swfence-4` (scripts of commit 919e213) it was placed with no base
-cell moved, repaired on release 1.0's extraction for untouched nets and placement estimates for the rest, and was
-being routed when this README was written. An earlier layout of the same patch (commit fd5136e) routed clean, but
-its repair had judged the patch's nets without their wires, and it read -333.5 ps setup and -54.4 ps hold once
-extracted; that layout is not kept. The timing stage, `signoff`, the own checks and the hand-off views have not run
-on the current layout. Run `swfence-2` (`runs/2026-12-24-swfence-2.rst`, commit 2cf5902) signed off the earlier
-patch, with the software fence and two corrections alone, to SIGNOFF OPEN with 28 checks passing and equiv open;
-its figures do not describe this patch.
+The layout of this patch is routed, and part of `signoff` has run on it. Run `swfence-4` (scripts of commit 919e213)
+placed the patch with no base cell moved, repaired it on release 1.0's extraction for untouched nets and placement
+estimates for the rest, routed the 5,401 touched nets clean on the second start (0 router markers) and swapped 32
+cells to their SLVT twins on the routed database. `signoff run signoff/sabie_fca_swfence.toml --only
+frozen,goals,slack,corners,parasitics,clocks,electrical,routing,antenna,placement,equiv,crossings,structure` on that
+database passed frozen, slack (func setup +6.0 ps at the slow corner, hold +1.9 ps at the fast corner), corners,
+parasitics, crossings, placement and structure, failed electrical on two slew pins and left equiv open (below).
+Run `swfence-2` (`runs/2026-12-24-swfence-2.rst`, commit 2cf5902) signed off an earlier patch, with the software
+fence and two corrections alone, to SIGNOFF OPEN; its figures do not describe this patch.
 
 Open, so release 1.1 is not signed off:
 
-* the layout of the current patch: routing, the timing stage, `signoff`, the own checks and the hand-off views.
-* equiv: `signoff/pending` holds a `tool:` row for the request FIFOs' 16 parity bits, which `signoff`'s proof left
-  undecided on run `swfence-2`'s layout, and `scripts/equiv_points.py` stands in (`make swfence-checks`). It has
-  not been tried again on this patch, so `signoff run signoff/sabie_fca_swfence.toml --release` cannot pass.
+* electrical: two pins of the patch's cells (`eco_swfence_cell_1566/B2`, `eco_swfence_cell_1471/A1`) reach 320.2
+  and 320.0 ps of slew at the slow corner against the limit of 320 ps. The timing stage swaps cells for setup only;
+  it should also take the SLVT twin of such a pin's driver.
+* the rest of `signoff` on this layout (function on the netlists, size, rtl, macros, grid, power, ir, drc, lvs,
+  sdc, constrained, exceptions, rebuilt, levels, faults, record), the hand-off views and a whole
+  `signoff run` with `--record` have not run.
+* equiv: `signoff/pending` holds a `tool:` row for the request FIFOs' 16 parity bits. `signoff` 1.6d, tried again
+  on this layout, still leaves them undecided, and `scripts/equiv_points.py` stands in (`make swfence-checks`). So
+  `signoff run signoff/sabie_fca_swfence.toml --release` cannot pass.
 * one clean rebuild of both releases from a fresh clone has not been run.
 * the router stops on pins of untouched nets without access points (DRT-1231). The pins met so far are listed in
-  `eco/swfence/access_pins.txt` and routed again from the first start, and the recipe routes any new one again; the
-  cause is not known.
+  `eco/swfence/access_pins.txt` and routed again from the first start, and the recipe routes any new one again; run
+  `swfence-4` met a fifth (`u_port1.u_pipe.twb_row[82]`), which is not in the list yet. The cause is not known.
 
 ## Release 1.0
 
