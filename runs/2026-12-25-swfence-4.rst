@@ -142,6 +142,7 @@ frozen,goals,slack,corners,parasitics,clocks,electrical,routing,antenna,placemen
    PASS  slack        36 of 36 items passed, 238 s
    PASS  corners      11 of 11 items passed, 238 s
    PASS  crossings    11 of 11 items passed, 281 s
+   PASS  routing      6 of 6 items passed, 838 s
 
 Worst slack at sign-off, in ps:
 
@@ -169,3 +170,15 @@ Two pins of the patch's cells miss the slew limit of 320 ps at the slow corner, 
 slew to the flow's 300 ps on placement estimates, and the routed wires came out longer. The timing stage swaps
 cells only for setup, so it did not see them. The next step is to let it take the SLVT twin of a driver whose load
 pins are over 310 ps, as it does for setup, and run the timing stage again.
+
+``make swfence-checks FLOW_THREADS=4`` on the same database::
+
+   checks_summary: PASS, 50 items, 0 listed misses
+   CHECK equiv_points PASS 16/16 all
+
+and its fault run, ``scripts/equiv_points.py`` against release 1.0's synthesis on the fence's registers, failed
+with 0 of 4 as it must. The four-state check found 0 of 17 control outputs unknown, and all 16 scan chains flushed.
+
+Not run on this layout: gatesim, size, rtl, macros, grid, power, ir, drc, lvs, sdc, constrained, exceptions,
+rebuilt, levels, faults and record, a whole ``signoff run`` with ``--record``, the hand-off views and a clean
+rebuild. clocks and goals had not finished when this record was written.

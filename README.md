@@ -52,7 +52,11 @@ estimates for the rest, routed the 5,401 touched nets clean on the second start 
 cells to their SLVT twins on the routed database. `signoff run signoff/sabie_fca_swfence.toml --only
 frozen,goals,slack,corners,parasitics,clocks,electrical,routing,antenna,placement,equiv,crossings,structure` on that
 database passed frozen, slack (func setup +6.0 ps at the slow corner, hold +1.9 ps at the fast corner), corners,
-parasitics, crossings, placement and structure, failed electrical on two slew pins and left equiv open (below).
+parasitics, crossings, placement, structure and routing, failed electrical on two slew pins and left equiv open
+(below). `make swfence-checks` passed on it: the own checks' summary with 50 items and no miss (SLVT share 5.6%,
+gated flops 96.7%, macro enables, the four-state check with 0 of 17 outputs unknown, all 16 scan chains flushed,
+power ratios), and `scripts/equiv_points.py` with the 16 parity bits proved, while its run against release 1.0's
+synthesis fails as it must.
 Run `swfence-2` (`runs/2026-12-24-swfence-2.rst`, commit 2cf5902) signed off an earlier patch, with the software
 fence and two corrections alone, to SIGNOFF OPEN; its figures do not describe this patch.
 
@@ -61,9 +65,9 @@ Open, so release 1.1 is not signed off:
 * electrical: two pins of the patch's cells (`eco_swfence_cell_1566/B2`, `eco_swfence_cell_1471/A1`) reach 320.2
   and 320.0 ps of slew at the slow corner against the limit of 320 ps. The timing stage swaps cells for setup only;
   it should also take the SLVT twin of such a pin's driver.
-* the rest of `signoff` on this layout (function on the netlists, size, rtl, macros, grid, power, ir, drc, lvs,
-  sdc, constrained, exceptions, rebuilt, levels, faults, record), the hand-off views and a whole
-  `signoff run` with `--record` have not run.
+* the rest of `signoff` on this layout (gatesim, size, rtl, macros, grid, power, ir, drc, lvs, sdc, constrained,
+  exceptions, rebuilt, levels, faults, record), the hand-off views and a whole `signoff run` with `--record` have
+  not run. clocks and goals were still running when this README was written.
 * equiv: `signoff/pending` holds a `tool:` row for the request FIFOs' 16 parity bits. `signoff` 1.6d, tried again
   on this layout, still leaves them undecided, and `scripts/equiv_points.py` stands in (`make swfence-checks`). So
   `signoff run signoff/sabie_fca_swfence.toml --release` cannot pass.
