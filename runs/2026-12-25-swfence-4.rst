@@ -143,6 +143,10 @@ frozen,goals,slack,corners,parasitics,clocks,electrical,routing,antenna,placemen
    PASS  corners      11 of 11 items passed, 238 s
    PASS  crossings    11 of 11 items passed, 281 s
    PASS  routing      6 of 6 items passed, 838 s
+   FAIL  clocks       20 of 22 items passed, 2108 s
+           fail slew/func/TT: 84.213 ps (at most 60), u_port0.u_tlb.s1_error$_SDFF_PN1_/CLK; 1 of 24034 pins over
+   ERROR goals        7 of 9 items passed, 0 s
+   SIGNOFF FAIL sabie_fca_swfence (not signed off): 8 passed; failed: clocks, electrical, goals; open: equiv
 
 Worst slack at sign-off, in ps:
 
@@ -166,6 +170,12 @@ Worst slack at sign-off, in ps:
 equiv, tried again with signoff 1.6d, leaves the same 16 parity bits of the request FIFOs undecided as in run
 ``swfence-2``, so its ``tool:`` row in ``signoff/pending`` stands and ``scripts/equiv_points.py`` stands in.
 
+goals passed the ECO's four targets and three more, and could not judge the two bench figures because the bench
+was left out of the run. clocks fails on one added register: ``u_port0.u_tlb.s1_error`` took the clock net of the
+nearest register of its clock in the synthesized netlist, ``xreq_error`` (51.3 um away), and the patch then moves
+``xreq_error`` to another clock, so ``s1_error`` hangs alone on a gate output that has no buffer. Added registers
+should take their clock net after the moves.
+
 Two pins of the patch's cells miss the slew limit of 320 ps at the slow corner, by 0.2 ps and by less than 0.1 ps. Repair held
 slew to the flow's 300 ps on placement estimates, and the routed wires came out longer. The timing stage swaps
 cells only for setup, so it did not see them. The next step is to let it take the SLVT twin of a driver whose load
@@ -181,4 +191,4 @@ with 0 of 4 as it must. The four-state check found 0 of 17 control outputs unkno
 
 Not run on this layout: gatesim, size, rtl, macros, grid, power, ir, drc, lvs, sdc, constrained, exceptions,
 rebuilt, levels, faults and record, a whole ``signoff run`` with ``--record``, the hand-off views and a clean
-rebuild. clocks and goals had not finished when this record was written.
+rebuild.

@@ -52,8 +52,8 @@ estimates for the rest, routed the 5,401 touched nets clean on the second start 
 cells to their SLVT twins on the routed database. `signoff run signoff/sabie_fca_swfence.toml --only
 frozen,goals,slack,corners,parasitics,clocks,electrical,routing,antenna,placement,equiv,crossings,structure` on that
 database passed frozen, slack (func setup +6.0 ps at the slow corner, hold +1.9 ps at the fast corner), corners,
-parasitics, crossings, placement, structure and routing, failed electrical on two slew pins and left equiv open
-(below). `make swfence-checks` passed on it: the own checks' summary with 50 items and no miss (SLVT share 5.6%,
+parasitics, crossings, placement, structure and routing, failed electrical on two slew pins and clocks on one
+clock pin, and left equiv open (below). `make swfence-checks` passed on it: the own checks' summary with 50 items and no miss (SLVT share 5.6%,
 gated flops 96.7%, macro enables, the four-state check with 0 of 17 outputs unknown, all 16 scan chains flushed,
 power ratios), and `scripts/equiv_points.py` with the 16 parity bits proved, while its run against release 1.0's
 synthesis fails as it must.
@@ -65,9 +65,13 @@ Open, so release 1.1 is not signed off:
 * electrical: two pins of the patch's cells (`eco_swfence_cell_1566/B2`, `eco_swfence_cell_1471/A1`) reach 320.2
   and 320.0 ps of slew at the slow corner against the limit of 320 ps. The timing stage swaps cells for setup only;
   it should also take the SLVT twin of such a pin's driver.
+* clocks: `u_port0.u_tlb.s1_error`, an added register, sees 84.2 ps of clock slew at the typical corner against
+  60 ps. It was hung on the clock net of the nearest register of its clock in the synthesized netlist,
+  `xreq_error`, which the patch then moves to another clock, so it hangs alone 51.3 um from a gate output that has
+  no buffer. Added registers should take their clock net after the moves.
 * the rest of `signoff` on this layout (gatesim, size, rtl, macros, grid, power, ir, drc, lvs, sdc, constrained,
   exceptions, rebuilt, levels, faults, record), the hand-off views and a whole `signoff run` with `--record` have
-  not run. clocks and goals were still running when this README was written.
+  not run. goals passed for the ECO's own targets and could not judge the two bench figures, since the bench was left out.
 * equiv: `signoff/pending` holds a `tool:` row for the request FIFOs' 16 parity bits. `signoff` 1.6d, tried again
   on this layout, still leaves them undecided, and `scripts/equiv_points.py` stands in (`make swfence-checks`). So
   `signoff run signoff/sabie_fca_swfence.toml --release` cannot pass.
