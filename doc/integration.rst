@@ -180,7 +180,8 @@ Resets
 ------
 
 The three resets are active low, asserted asynchronously and released in any order. Each must last at least two
-cycles of its clock with that clock running, because each domain synchronizes its reset and uses it synchronously.
+cycles of its clock with that clock running. Each domain is put in reset as soon as the pin falls, but most of its
+registers are reset on a clock edge, and one that falls close to the pin's fall is reset only on the next edge.
 ``rst_sys_n`` needs longer at power-up, as given below. The SoC needs no reset synchronizer for them.
 
 ==============  =================================  ====================================================================
@@ -254,8 +255,9 @@ scan chain 15                             ``clk_reg``  1,500 ps                 
 ========================================  ===========  ================================  =========
 
 The resets, ``scan_en`` and the scan pins get 30% of their clock's period in ``func``, and in ``shift`` every port
-gets 30% of the 10 ns period. A reset input reaches only reset synchronizers, and it is timed to them by a bound of
-one period of its clock after its arrival at the pin.
+gets 30% of the 10 ns period. A reset input reaches only reset synchronizers, at their data and set pins, and
+through the set pins the registers of the clock that each synchronizer resets. It is timed to them by a bound of one
+period of the capture clock after its arrival at the pin.
 
 Every input, clock pins included, is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. The Liberty
 views leave the driving cell out of their arcs, so the top's drivers apply. Setup uncertainty is 3% of each

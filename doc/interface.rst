@@ -29,11 +29,10 @@ Clock         Period                                  Serves
 
 Every mesh and fabric input is registered at the pin, and every output comes from a register. An output pin register
 loads only when a message is sent, and in a cycle with ``*_valid`` low the other outputs still show the previous
-message. A reset that reaches these outputs sets them to 0 by the third edge of their own clock after it is asserted,
-and they stay 0 until the first message after the reset. For ``rst_sys_n`` the fabric and register outputs are 0 by
-the fifth ``clk_fab`` edge and the fourth ``clk_reg`` edge. Each domain takes two cycles to synchronize its reset
-before its pin registers clear, and ``rst_sys_n`` reaches ``clk_fab`` and ``clk_reg`` three ``clk_sys`` cycles later
-than ``clk_sys``. Those 3 ns can pass two ``clk_fab`` edges at 350 MHz, or one ``clk_reg`` edge.
+message. A reset that reaches these outputs sets them to 0 by the second edge of their own clock after its pin falls,
+and they stay 0 until the first message after the reset. This holds for ``rst_sys_n`` in all three domains. Each
+domain's reset is asserted as soon as its pin falls and released two edges of its own clock after the pin rises, so a
+reset of the minimum two cycles has cleared the pin registers and ``fabN_req_ready`` before it ends.
 
 
 Ports
@@ -601,8 +600,12 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset. The first access after a reset ends (for example
 ``reg_req`` high in the first ``clk_reg`` cycle after ``rst_reg_n`` rises) is held off by the handshake or by
-``fabN_req_ready``, and is not lost. The mesh link and the up and reply channels have no such hold-off, so their
-senders wait instead. The tile's ``clk_sys`` logic leaves reset two cycles after ``rst_sys_n`` rises, and a flit that
+``fabN_req_ready``, and is not lost. ``fabN_req_ready`` is low from the second ``clk_fab`` edge after ``rst_fab_n`` or
+``rst_sys_n`` falls until the port can take a request that it then answers, and no message from before a reset is
+valid on ``fabN_rsp_*`` or ``fabr_down_*`` after the pin rises. A cycle of a clock that began before the pin fell
+counts as before the reset. A ``rst_sys_n`` of 2 ns can fall and rise within one ``clk_fab`` cycle, and a request
+or push taken at the end of that cycle is dropped. The mesh link and the up and reply channels have no such
+hold-off, so their senders wait instead. The tile's ``clk_sys`` logic leaves reset two cycles after ``rst_sys_n`` rises, and a flit that
 is valid on ``meshN_rx_*`` before then is lost with its credit. The mesh stop sends no flit before the third
 ``clk_sys`` cycle after ``rst_sys_n`` rises. The fabric waits as given in `Register channels to the fabric`_.
 
@@ -757,7 +760,7 @@ Revisions
 ---------
 
 Revision 2 is a functional change made on the layout of release 1.0. It adds the software fence and corrects the
-cases of request handling, snooping and register access below, which revision 1 does not meet. Software tells the
+cases of request handling, snooping, register access and reset below, which revision 1 does not meet. Software tells the
 two apart by ID.
 
 .. list-table::
@@ -799,6 +802,13 @@ two apart by ID.
 
        A soft access sent in the cycle in which ``rst_reg_n`` reaches the register block is not abandoned. It times
        out and fences the tile with ERROR 4.
+
+       A reset reaches each domain only through its synchronizer, which takes the pin on two clock edges. The pin
+       registers and ``fabN_req_ready`` clear by the third edge of their own clock after the pin falls, and by the
+       fifth ``clk_fab`` edge and the fourth ``clk_reg`` edge after ``rst_sys_n`` falls. After a reset of the minimum
+       two cycles, a request valid in the first ``clk_fab`` cycles after the pin rises can be taken and never
+       answered, load data and a down message from before the reset can still come out, and a CPU-bound push sent in
+       the first cycle with ``fabN_req_ready`` high can be lost with its credit.
    * - 2
      - 1.1
      - 0x5FCA0002

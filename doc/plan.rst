@@ -299,9 +299,12 @@ Clock          Period (func)    Period (shift)    Contents
 Every crossing is a two-flop synchronizer (``fca_sync``), a Gray-coded FIFO pointer (``fca_dc_fifo``) or a toggle
 handshake built on ``fca_sync``, and each is bounded by ``set_max_delay`` without a false path.
 
-The resets are active low and asserted asynchronously. Each domain synchronizes its reset in ``fca_reset_sync`` and
-uses it synchronously, because ASAP7 scan flops have no reset pin. A reset also reaches, synchronized, every other
-domain that shares a crossing with it, and both sides of a crossing reset together. A dual-clock FIFO clears both
+The resets are active low and asserted asynchronously. Each domain's pin sets the two flops of its
+``fca_reset_sync`` directly, and they release the reset on the second clock edge after the pin rises. The rest of the
+domain uses that reset synchronously, because ASAP7 scan flops have no reset pin, and the synchronizer flops are
+left out of the scan chains. A reset also reaches, synchronized, every other domain that shares a crossing with it,
+and both sides of a crossing reset together. ``rst_sys_n`` sets the target flops of both reset bridges directly as
+well, so ``clk_fab`` and ``clk_reg`` enter the system reset when the pin falls, not three ``clk_sys`` cycles later. A dual-clock FIFO clears both
 pointers, and neither side accepts a transfer until both are out of reset and each has seen the other's reset end.
 During ``rst_sys_n``, which reaches both sides, each side raises its reset request once the acknowledge of any
 earlier handshake has fallen, holds it high, and sends no acknowledge of its own. Every register of the handshake

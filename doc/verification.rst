@@ -186,7 +186,9 @@ other four were written against partial corrections, and each fails on its own: 
 that applies the TLB enable at once and the port enable a cycle later, ``tlb_ctrl_held`` on one that follows the new
 enable only for a request held by a fault, ``soft_behind_full_channel`` on a soft access that times out before it
 is sent, and ``reset_reg_in_resume`` on a resume allowed in the first cycle of the front-end reset. Those four
-were not run on the RTL with no correction.
+were not run on the RTL with no correction. Three more runs of their own cover resets of the minimum length. Each
+fails in every trial on the RTL whose reset synchronizers act only on clock edges, and passes on the RTL whose
+synchronizers are set by the pin (run ``swfence-5``).
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +243,21 @@ were not run on the RTL with no correction.
        ``clk_sys`` cycles after the repeat's ``reg_req`` (20 trials). The held access is either kept or abandoned
        as stale, both outcomes occur, another soft access gets code 4 or 5 without being sent, and the reply
        leaves no fence.
+   * - reset_short_request
+     - ``reset_short_request``
+     - ``rst_fab_n`` held two ``clk_fab`` cycles and ``rst_sys_n`` held two and three ``clk_sys`` cycles, falling
+       at 0.10, 0.35, 0.60 and 0.85 of a ``clk_fab`` cycle, with ``clk_fab`` at 2.857, 5, 20 and 50 ns (48
+       trials). Three loads per port wait on the pins from the rise. Each is held off by ``fabN_req_ready`` or
+       taken and answered, with data after ``rst_fab_n`` and an error after ``rst_sys_n``.
+   * - reset_short_messages
+     - ``reset_short_messages``
+     - The same resets (96 trials) while load data streams back and a PLAIN write is 3 to 6 ``clk_fab`` edges
+       from the down pins. No ``fabN_rsp_valid`` or ``fabr_down_valid`` appears after the rise before new
+       traffic.
+   * - reset_short_push
+     - ``reset_short_push``
+     - The same resets (48 trials). The fabric pushes a CPU-bound word with credit in the first cycle with
+       ``fabN_req_ready`` high, and TO_CPU_COUNT and TO_CPU return it.
 
 Model counterexamples
 ---------------------
@@ -307,10 +324,17 @@ Limits of the bench
   seen.
 - The snoop bound is measured only for snoops sent by a test to a port known to be quiet. Snoops sent for the other
   cache during traffic are checked for their answer and data, not for their latency.
-- The bench allows 4 cycles of the output's clock for an output to clear after a reset is asserted. The
-  specification gives the third edge for a domain's own reset, which the bench does not hold to, and for
-  ``rst_sys_n`` the fifth ``clk_fab`` edge. So above about 333 MHz a correct tile can fail the bench, at the rare
-  ``clk_fab`` phase in which ``rst_sys_n`` reaches ``clk_fab`` two edges after ``clk_sys``. No run has met it.
+- The bench allows 4 cycles of the output's clock for an output to clear after a reset is asserted, where the
+  specification gives the second edge. The short-reset runs hold the tile to it only as far as nothing from before
+  a reset may come out after the pin rises.
+- A ``clk_fab`` cycle that began before a reset pin fell counts as before the reset. With ``rst_sys_n`` of 2 or 3 ns
+  and ``clk_fab`` at 5 to 50 ns, a request or push taken at the first edge after the rise was in that cycle, and
+  the tile drops it. The specification says so in section "Resets", and the short-reset runs present the first
+  request from the next edge.
+- The short-reset runs take the first cycle with either port's ``fabN_req_ready`` high for the up channel. They do
+  not check that both ports' ready rise together, or the bound of 9 and 14 ``clk_fab`` cycles that section
+  "Register channels to the fabric" gives for the register channels, and no reset pin rises exactly on a clock
+  edge.
 - Some release 1.1 sequences find their fault only at a lucky timing. ``tlb_ctrl_stream`` needs the CTRL write
   to land in the one cycle in which a request is handed on, and saw it in 9 of 16 trials on the RTL it was
   written against. ``reset_reg_in_resume`` meets the resume cycle in 2 of its 20 trials.

@@ -413,6 +413,94 @@ index 18d1f7a..f90a05a 100644
  
    // port pulses
    logic retry_value;
+diff --git a/rtl/fca_reset_bridge.sv b/rtl/fca_reset_bridge.sv
+index d0b47b6..dae23ff 100644
+--- a/rtl/fca_reset_bridge.sv
++++ b/rtl/fca_reset_bridge.sv
+@@ -1,7 +1,9 @@
+ // Carries a clk_sys reset into another clock domain. The clk_sys copy is held until the other domain has echoed it
+-// back, so a reset shorter than the other clock's period still gets there, and it is then released.
++// back, so a reset shorter than the other clock's period still gets there, and it is then released. The reset pin
++// sets the target copy directly, so the other domain is in reset from the moment the pin falls.
+ module fca_reset_bridge (
+   input  logic clk,
++  input  logic reset_n,
+   input  logic reset,
+   input  logic target_clk,
+   output logic target_reset
+@@ -28,10 +30,11 @@ module fca_reset_bridge (
+     end
+   end
+ 
+-  fca_sync u_target_sync (
+-    .clk (target_clk),
+-    .d   (hold),
+-    .q   (target_reset)
++  fca_reset_bridge_sync u_target_sync (
++    .clk     (target_clk),
++    .reset_n (reset_n),
++    .d       (hold),
++    .q       (target_reset)
+   );
+ 
+   fca_sync u_echo_sync (
+@@ -41,3 +44,28 @@ module fca_reset_bridge (
+   );
+ 
+ endmodule
++
++// Two-flop synchronizer of the held reset, set while the reset pin is low
++module fca_reset_bridge_sync (
++  input  logic clk,
++  input  logic reset_n,
++  input  logic d,
++  output logic q
++);
++
++  logic stage1;
++  logic stage2;
++
++  always_ff @(posedge clk or negedge reset_n) begin
++    if (!reset_n) begin
++      stage1 <= 1'b1;
++      stage2 <= 1'b1;
++    end else begin
++      stage1 <= d;
++      stage2 <= stage1;
++    end
++  end
++
++  assign q = stage2;
++
++endmodule
+diff --git a/rtl/fca_resets.sv b/rtl/fca_resets.sv
+index 40c56a7..817b95e 100644
+--- a/rtl/fca_resets.sv
++++ b/rtl/fca_resets.sv
+@@ -1,5 +1,7 @@
+ // Reset synchronizers of the three clock domains, and the copies of one domain's reset that another domain needs.
+ // rst_sys_n resets every domain, so its clk_sys reset is carried into clk_fab and clk_reg and added to their own.
++// Every copy is asserted as soon as its pin falls and released in step with its own clock. A reset of two cycles
++// would otherwise reach a pin register through a synchronizer only after the pin had risen again.
+ // The clk_sys side of the register block sees rst_reg_n through its own synchronizer. rst_reg_n lasts at least two
+ // clk_reg cycles and clk_sys is never the slower clock, so that synchronizer always catches it.
+ module fca_resets (
+@@ -42,6 +44,7 @@ module fca_resets (
+   // system reset in clk_fab and clk_reg
+   fca_reset_bridge u_sys_fab (
+     .clk          (clk_sys),
++    .reset_n      (rst_sys_n),
+     .reset        (sys_reset),
+     .target_clk   (clk_fab),
+     .target_reset (sys_reset_fab)
+@@ -49,6 +52,7 @@ module fca_resets (
+ 
+   fca_reset_bridge u_sys_reg (
+     .clk          (clk_sys),
++    .reset_n      (rst_sys_n),
+     .reset        (sys_reset),
+     .target_clk   (clk_reg),
+     .target_reset (sys_reset_reg)
 diff --git a/rtl/fca_tlb.sv b/rtl/fca_tlb.sv
 index e5c4673..547637d 100644
 --- a/rtl/fca_tlb.sv
@@ -521,3 +609,31 @@ index e5c4673..547637d 100644
    assign xreq_epoch = s1_epoch;
  
    // fault capture, kept after the fault is resolved
+diff --git a/rtl/lib/fca_reset_sync.sv b/rtl/lib/fca_reset_sync.sv
+index 6bef50a..d79beda 100644
+--- a/rtl/lib/fca_reset_sync.sv
++++ b/rtl/lib/fca_reset_sync.sv
+@@ -1,4 +1,4 @@
+-// Reset synchronizer: asynchronous active-low in, synchronous active-high out
++// Reset synchronizer: asserted as soon as reset_n falls, released on the second clock edge after it rises
+ module fca_reset_sync (
+   input  logic clk,
+   input  logic reset_n,
+@@ -8,9 +8,14 @@ module fca_reset_sync (
+   logic stage1;
+   logic stage2;
+ 
+-  always_ff @(posedge clk) begin
+-    stage1 <= ~reset_n;
+-    stage2 <= stage1;
++  always_ff @(posedge clk or negedge reset_n) begin
++    if (!reset_n) begin
++      stage1 <= 1'b1;
++      stage2 <= 1'b1;
++    end else begin
++      stage1 <= 1'b0;
++      stage2 <= stage1;
++    end
+   end
+ 
+   assign reset = stage2;
