@@ -186,9 +186,9 @@ other four were written against partial corrections, and each fails on its own: 
 that applies the TLB enable at once and the port enable a cycle later, ``tlb_ctrl_held`` on one that follows the new
 enable only for a request held by a fault, ``soft_behind_full_channel`` on a soft access that times out before it
 is sent, and ``reset_reg_in_resume`` on a resume allowed in the first cycle of the front-end reset. Those four
-were not run on the RTL with no correction. Three more runs of their own cover resets of the minimum length. Each
-fails in every trial on the RTL whose reset synchronizers act only on clock edges, and passes on the RTL whose
-synchronizers are set by the pin (run ``swfence-5``).
+were not run on the RTL with no correction. Three more sequences in the reset_fab run cover resets of the minimum
+length. Each fails in every trial on the RTL whose reset synchronizers act only on clock edges, and passes on the
+RTL whose synchronizers are set by the pin (run ``swfence-5``). Each can also be run alone by its name.
 
 .. list-table::
    :header-rows: 1
@@ -243,18 +243,18 @@ synchronizers are set by the pin (run ``swfence-5``).
        ``clk_sys`` cycles after the repeat's ``reg_req`` (20 trials). The held access is either kept or abandoned
        as stale, both outcomes occur, another soft access gets code 4 or 5 without being sent, and the reply
        leaves no fence.
-   * - reset_short_request
+   * - reset_fab
      - ``reset_short_request``
      - ``rst_fab_n`` held two ``clk_fab`` cycles and ``rst_sys_n`` held two and three ``clk_sys`` cycles, falling
        at 0.10, 0.35, 0.60 and 0.85 of a ``clk_fab`` cycle, with ``clk_fab`` at 2.857, 5, 20 and 50 ns (48
        trials). Three loads per port wait on the pins from the rise. Each is held off by ``fabN_req_ready`` or
        taken and answered, with data after ``rst_fab_n`` and an error after ``rst_sys_n``.
-   * - reset_short_messages
+   * - reset_fab
      - ``reset_short_messages``
      - The same resets (96 trials) while load data streams back and a PLAIN write is 3 to 6 ``clk_fab`` edges
        from the down pins. No ``fabN_rsp_valid`` or ``fabr_down_valid`` appears after the rise before new
        traffic.
-   * - reset_short_push
+   * - reset_fab
      - ``reset_short_push``
      - The same resets (48 trials). The fabric pushes a CPU-bound word with credit in the first cycle with
        ``fabN_req_ready`` high, and TO_CPU_COUNT and TO_CPU return it.
@@ -333,8 +333,9 @@ Limits of the bench
   request from the next edge.
 - The short-reset runs take the first cycle with either port's ``fabN_req_ready`` high for the up channel. They do
   not check that both ports' ready rise together, or the bound of 9 and 14 ``clk_fab`` cycles that section
-  "Register channels to the fabric" gives for the register channels, and no reset pin rises exactly on a clock
-  edge.
+  "Register channels to the fabric" gives for the register channels. ``rst_sys_n`` falls clear of ``clk_sys`` and
+  ``clk_reg`` edges and rises clear of ``clk_fab`` and ``clk_reg`` edges, since without delays the order of
+  events at a shared instant decides what either side sees. A pin edge on a clock edge is not tested.
 - Some release 1.1 sequences find their fault only at a lucky timing. ``tlb_ctrl_stream`` needs the CTRL write
   to land in the one cycle in which a request is handed on, and saw it in 9 of 16 trials on the RTL it was
   written against. ``reset_reg_in_resume`` meets the resume cycle in 2 of its 20 trials.

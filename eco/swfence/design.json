@@ -92,9 +92,6 @@
       "+test=reset_sys",
       "+test=reset_fab",
       "+test=reset_reg",
-      "+test=reset_short_request",
-      "+test=reset_short_messages",
-      "+test=reset_short_push",
       "+test=random +seed=1"
     ]
   },
