@@ -11,6 +11,9 @@ SWFENCE_RESULTS  = $(FLOW_WORK)/results/asap7/sabie_fca/swfence
 SWFENCE_REPORTS  = $(FLOW_WORK)/reports/asap7/sabie_fca/swfence
 SWFENCE_WORK     = $(FLOW_WORK)/objects/asap7/sabie_fca/swfence/eco
 SWFENCE_PATCHES  = eco/swfence/rtl.patch eco/swfence/tb.patch
+# Release 1.0's constraints with those of the reset synchronizers' set pins
+SWFENCE_SDC      = eco/swfence/sdc/func.sdc eco/swfence/sdc/shift.sdc eco/swfence/sdc/reset_sets.sdc
+SWFENCE_ORFS     = $(ORFS) FCA_SDC_FILE=$(FCA_ROOT)/eco/swfence/sdc/func.sdc
 SWFENCE_HANDOFF ?= $(FCA_ROOT)/build/handoff-swfence
 # The hand-off manifest names the run; by default the commit
 SWFENCE_RUN     ?= swfence-$(shell git -C $(FCA_ROOT) rev-parse --short=7 HEAD 2>/dev/null || echo unknown)
@@ -40,7 +43,7 @@ swfence-eco: flow-eco swfence-synth
 	$(STAGE) --name swfence_eco --after $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/swfence_synth.sha \
 	  --inputs $(FLOW_BACKEND) flow/swfence_eco.mk flow/scripts/eco_netlist.tcl flow/scripts/eco_patch.py \
 	  flow/scripts/eco_swfence.tcl flow/scripts/eco_swfence_route.tcl flow/scripts/eco_guides.tcl \
-	  eco/swfence/access_pins.txt \
+	  eco/swfence/access_pins.txt $(SWFENCE_SDC) \
 	  --outputs $(SWFENCE_RESULTS)/eco_routed.odb -- \
 	  $(MAKE) --no-print-directory -f $(FCA_ROOT)/Makefile swfence-eco-run
 
@@ -56,7 +59,7 @@ SWFENCE_VT_HOLD_GUARD ?= 10
 SWFENCE_VT_MAX_SWAPS  ?= 300
 swfence-timing: swfence-eco
 	$(STAGE) --name swfence_timing --after $(FLOW_STAMPS)/swfence_eco.sha \
-	  --inputs $(FLOW_BACKEND) flow/swfence.mk flow/scripts/eco_swfence_vt.tcl flow/scripts/eco_extract.tcl \
+	  --inputs $(FLOW_BACKEND) flow/swfence.mk flow/scripts/eco_swfence_vt.tcl flow/scripts/eco_extract.tcl $(SWFENCE_SDC) \
 	  --outputs $(SWFENCE_RESULTS)/6_final.odb $(SWFENCE_RESULTS)/6_final.gds -- \
 	  $(MAKE) --no-print-directory -f $(FCA_ROOT)/Makefile swfence-timing-run
 
@@ -68,13 +71,13 @@ swfence-timing-run:
 	  FCA_VT_SPEF=$(SWFENCE_WORK)/eco_routed.spef FCA_VT_LISTING=$(SWFENCE_RESULTS)/eco_vt_swaps.txt \
 	  FCA_VT_SETUP_TARGET=$(SWFENCE_VT_TARGET) FCA_VT_HOLD_FLOOR=$(SWFENCE_VT_HOLD_FLOOR) \
 	  FCA_VT_HOLD_GUARD=$(SWFENCE_VT_HOLD_GUARD) FCA_VT_MAX_SWAPS=$(SWFENCE_VT_MAX_SWAPS) \
-	  $(ORFS) FLOW_VARIANT=swfence run RUN_SCRIPT=$(FCA_ROOT)/flow/scripts/eco_swfence_vt.tcl RUN_LOG_NAME_STEM=eco_swfence_vt
+	  $(SWFENCE_ORFS) FLOW_VARIANT=swfence run RUN_SCRIPT=$(FCA_ROOT)/flow/scripts/eco_swfence_vt.tcl RUN_LOG_NAME_STEM=eco_swfence_vt
 	$(ORFS) FLOW_VARIANT=swfence do-6_final.sdc do-6_report do-gds
 
 # Hand-off views of release 1.1, read back as for release 1.0
 swfence-handoff: swfence-timing
 	FCA_DESIGN=$(SWFENCE_DESIGN) $(MAKE) --no-print-directory -f $(FCA_ROOT)/flow/flow.mk \
-	  flow-handoff-run flow-handoff-check HANDOFF_VARIANT=swfence HANDOFF=$(SWFENCE_HANDOFF) HANDOFF_RUN=$(SWFENCE_RUN)
+	  FCA_SDC_FILE=$(FCA_ROOT)/eco/swfence/sdc/func.sdc flow-handoff-run flow-handoff-check HANDOFF_VARIANT=swfence HANDOFF=$(SWFENCE_HANDOFF) HANDOFF_RUN=$(SWFENCE_RUN)
 
 # Function checks of the patched copy
 swfence-function: swfence-source

@@ -39,7 +39,7 @@ swfence-eco-run:
 	FCA_ECO_INPUT=$(ECO_RESULTS)/6_final.odb FCA_ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  FCA_ECO_PATCH=$(SWFENCE_RESULTS)/eco_patch.tcl FCA_ECO_EDITS=$(SWFENCE_RESULTS)/eco_edits.odb \
 	  FCA_ECO_OUTPUT=$(SWFENCE_RESULTS)/6_1_fill.odb FCA_ECO_TOUCHED=$(SWFENCE_RESULTS)/eco_touched_nets.txt \
-	  $(ORFS) FLOW_VARIANT=swfence run RUN_SCRIPT=$(FCA_ROOT)/flow/scripts/eco_swfence.tcl RUN_LOG_NAME_STEM=eco_swfence
+	  $(SWFENCE_ORFS) FLOW_VARIANT=swfence run RUN_SCRIPT=$(FCA_ROOT)/flow/scripts/eco_swfence.tcl RUN_LOG_NAME_STEM=eco_swfence
 	grep -v '^#' $(FCA_ROOT)/eco/swfence/access_pins.txt > $(SWFENCE_RESULTS)/eco_access_pins.txt
 	$(MAKE) --no-print-directory -f $(FCA_ROOT)/Makefile swfence-route
 

@@ -24,131 +24,130 @@ gds = "build/flow/results/asap7/sabie_fca/$variant/6_final.gds"
 start = "build/flow/results/asap7/sabie_fca/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_149751_", "_149750_", "_149749_", "_149748_", "_149747_", "_149757_", "_149756_", "_149733_", "_149732_",
-  "_149731_", "_149729_", "_116115_", "_116114_", "_116119_", "_116118_", "_116122_", "_116121_", "_116126_",
-  "_116125_", "_116129_", "_116128_", "_116134_", "_116133_", "_116137_", "_116136_", "_116140_", "_116139_",
-  "_116143_", "_116142_", "_149728_", "_149727_", "_116095_", "_116094_", "_116099_", "_116098_", "_116102_",
-  "_116101_", "_116107_", "_116106_", "_116111_", "_116110_", "place12983", "_116145_", "_116144_", "_149742_",
-  "_149741_", "_149740_", "_149735_", "_084252_", "_149755_", "_149754_", "_149734_", "_149753_", "_149752_",
-  "_149737_", "_148436_", "_148435_", "_148444_", "_148443_", "_148446_", "_148445_", "_148449_", "_148448_",
-  "_148451_", "_148450_", "_148453_", "_148452_", "_148455_", "_148454_", "_147154_", "_147153_", "_147166_",
-  "_147165_", "_148461_", "_148460_", "_147168_", "_147167_", "_147226_", "_147225_", "_147228_", "_147227_",
-  "_147232_", "_147231_", "_147255_", "_147254_", "_147286_", "_147285_", "_147292_", "_147291_", "_147315_",
-  "_147314_", "_147499_", "_147498_", "_147501_", "_147500_", "_148484_", "_148483_", "_147522_", "_147521_",
-  "_148171_", "_148170_", "_148197_", "_148196_", "_148199_", "_148198_", "_148201_", "_148200_", "_148203_",
-  "_148202_", "_148206_", "_148205_", "_148208_", "_148207_", "_148212_", "_148211_", "_148214_", "_148213_",
-  "place15749", "_148733_", "_148732_", "_149746_", "_149745_", "_149744_", "_149736_", "_149240_", "_146995_",
-  "_146994_", "_146993_", "_146992_", "_140036_", "_140035_", "_140034_", "_140033_", "_140012_", "_140043_",
-  "_140042_", "_140041_", "_140040_", "_140031_", "_140029_", "_140028_", "_140026_", "_140025_", "_140024_",
-  "_140023_", "_140039_", "_140037_", "_140022_", "_140020_", "_140017_", "_140016_", "_140015_", "_140027_",
-  "_146777_", "_146776_", "_141244_", "_141242_", "_149538_", "_149537_", "_118660_", "_118659_", "_118015_",
-  "_118014_", "_118013_", "_118000_", "_117974_", "_117973_", "_117966_", "_117965_", "_117964_", "_117951_",
-  "_117950_", "_117949_", "_117948_", "_117947_", "_117946_", "_117945_", "_117944_", "_117943_", "_117936_",
-  "_118097_", "_118096_", "_118095_", "_118082_", "_118055_", "_118042_", "_118041_", "_118040_", "_118039_",
-  "_118038_", "_118037_", "_118036_", "_118034_", "_118024_", "_118023_", "_118016_", "_118178_", "_118177_",
-  "_118176_", "_118163_", "_118137_", "_118136_", "_118129_", "_118128_", "_118127_", "_118114_", "_118113_",
-  "_118112_", "_118111_", "_118110_", "_118109_", "_118108_", "_118107_", "_118106_", "_118105_", "_118098_",
-  "_118259_", "_118258_", "_118257_", "_118256_", "_118218_", "_118217_", "_118210_", "_118209_", "_118208_",
-  "_118195_", "_118194_", "_118193_", "_118192_", "_118191_", "_118190_", "_118189_", "_118188_", "_118187_",
-  "_118186_", "_118179_", "_118341_", "_118340_", "_118327_", "_118301_", "_118300_", "_118299_", "_118292_",
-  "_118291_", "_118278_", "_118277_", "_118276_", "_118275_", "_118274_", "_118273_", "_118272_", "_118270_",
-  "_118269_", "_118423_", "_118506_", "_118505_", "_118504_", "_118471_", "_118470_", "_118469_", "_118468_",
-  "_118467_", "_118466_", "_118465_", "_118464_", "_118463_", "_118462_", "_118461_", "_118460_", "_118459_",
-  "_118458_", "_118445_", "_118432_", "_118431_", "_118424_", "_149594_", "_116294_", "_149687_", "_149678_",
-  "_149663_", "_149650_", "_149649_", "_149642_", "_149641_", "_149640_", "_149603_", "_149602_", "_149595_",
-  "_116366_", "_116365_", "_116364_", "_116362_", "_116350_", "_116424_", "_116376_", "_116375_", "_116367_",
-  "_116478_", "_116436_", "_116435_", "_116425_", "_116598_", "_116684_", "_116766_", "_116855_", "_116952_",
-  "_117042_", "_117041_", "_117040_", "_117039_", "_117034_", "_117032_", "_117031_", "_117027_", "_117023_",
-  "_117022_", "_117020_", "_117019_", "_117018_", "_117017_", "_117016_", "_117011_", "_117010_", "_117009_",
-  "_117008_", "_116984_", "_116982_", "_116981_", "_116980_", "_116979_", "_116978_", "_117130_", "_117129_",
-  "_117128_", "_117082_", "_117081_", "_117080_", "_117073_", "_117072_", "_117071_", "_117069_", "_117068_",
-  "_117066_", "_117065_", "_115967_", "_115966_", "_115965_", "_115936_", "_115935_", "_115931_", "_115927_",
-  "_115924_", "_115923_", "_115921_", "_115920_", "_115917_", "_115915_", "_115914_", "_115913_", "_115910_",
-  "_115907_", "_115905_", "_115896_", "_115895_", "_115894_", "_115893_", "_115892_", "_115891_", "_115890_",
-  "_115889_", "_115888_", "_115882_", "_115848_", "_115819_", "_115817_", "_115785_", "_115768_", "_115767_",
-  "_115766_", "_115764_", "_115763_", "_115762_", "_117209_", "_117295_", "_117294_", "_117293_", "_117252_",
-  "_117251_", "_117250_", "_117243_", "_117242_", "_117241_", "_117240_", "_117239_", "_117238_", "_117237_",
-  "_117236_", "_117373_", "_117451_", "_117450_", "_117449_", "_117411_", "_117410_", "_117409_", "_117402_",
-  "_117401_", "_117400_", "_117399_", "_117398_", "_117397_", "_117396_", "_117395_", "_117533_", "_117532_",
-  "_117531_", "_117507_", "_117506_", "_117505_", "_117501_", "_117499_", "_117498_", "_117497_", "_117484_",
-  "_117483_", "_117482_", "_117481_", "_117480_", "_117479_", "_117478_", "_117477_", "_117464_", "_117463_",
-  "_117454_", "_117609_", "_117608_", "_117607_", "_117606_", "_117605_", "_117604_", "_117603_", "_117602_",
-  "_117601_", "_117600_", "_117599_", "_117586_", "_117585_", "_117578_", "_117577_", "_117576_", "_117575_",
-  "_117574_", "_117572_", "_117571_", "_117570_", "_117558_", "_117551_", "_117550_", "_117547_", "_117691_",
-  "_117690_", "_117689_", "_117676_", "_117649_", "_117648_", "_117641_", "_117640_", "_117639_", "_117626_",
-  "_117625_", "_117624_", "_117623_", "_117622_", "_117621_", "_117620_", "_117619_", "_117618_", "_117611_",
-  "_117773_", "_117772_", "_117771_", "_117757_", "_117731_", "_117730_", "_117722_", "_117721_", "_117720_",
-  "_117707_", "_117706_", "_117705_", "_117704_", "_117703_", "_117702_", "_117701_", "_117700_", "_117699_",
-  "_117692_", "_117855_", "_117854_", "_117853_", "_117840_", "_117812_", "_117811_", "_117804_", "_117803_",
-  "_117802_", "_117788_", "_117787_", "_117786_", "_117785_", "_117784_", "_117783_", "_117782_", "_117781_",
-  "_117774_", "_117935_", "_117934_", "_117933_", "_117920_", "_117894_", "_117893_", "_117886_", "_117885_",
-  "_117884_", "_117871_", "_117870_", "_117869_", "_117868_", "_117867_", "_117866_", "_117865_", "_117864_",
-  "_117863_", "_117856_", "_116083_", "_116082_", "_116081_", "_116080_", "_116042_", "_116041_", "_116040_",
-  "_116039_", "_116038_", "_116037_", "_116036_", "_116035_", "_116033_", "_116032_", "_116031_", "_116030_",
-  "_116029_", "_116028_", "_116027_", "_116026_", "_116025_", "_116006_", "_116005_", "_115995_", "_115974_",
-  "_115973_", "_115972_", "_115971_", "_115969_", "_149562_", "_149559_", "_149558_", "_141241_", "_141240_",
-  "_141239_", "_141238_", "_141237_", "_141235_", "_115760_", "_115759_", "_119251_", "_119250_", "_119249_",
-  "_119248_", "_119243_", "_149258_", "_149257_", "_149256_", "_119256_", "_119255_", "_119254_", "_119236_",
-  "_119235_", "_149272_", "_149271_", "_149270_", "_119239_", "_119238_", "_119234_", "_119233_", "_119127_",
-  "_119126_", "_149324_", "_149323_", "_143514_", "_119131_", "_119130_", "_119129_", "_119125_", "_119117_",
-  "_149128_", "_149127_", "_149126_", "_145258_", "_145661_", "_145660_", "_145659_", "_145658_", "_145657_",
-  "_145656_", "_145652_", "_145647_", "_145646_", "_145641_", "_145636_", "_145631_", "_145626_", "_145621_",
-  "_145619_", "_145618_", "_145617_", "_145608_", "_145604_", "_145603_", "_145598_", "_145597_", "_145596_",
-  "_145583_", "_145582_", "_145581_", "_145580_", "_145579_", "_145578_", "_145569_", "_145565_", "_145564_",
-  "_145559_", "_145558_", "_145557_", "_145542_", "_145541_", "_145540_", "_145531_", "_145527_", "_145522_",
-  "_145521_", "_145520_", "_145507_", "_145504_", "_145503_", "_145502_", "_145493_", "_145489_", "_145488_",
-  "_145483_", "_145482_", "_145481_", "_145468_", "_145466_", "_145465_", "_145464_", "_145455_", "_145450_",
-  "_145445_", "_145444_", "_145443_", "_145430_", "_145429_", "_145428_", "_145427_", "_145426_", "_145425_",
-  "_145416_", "_145412_", "_145407_", "_145406_", "_145405_", "_145390_", "_146215_", "place12277", "rebuffer18752",
-  "_146525_", "_146538_", "_146537_", "_146536_", "_146535_", "_130421_", "_130420_", "_130419_", "_130418_",
-  "_130417_", "_130416_", "_130415_", "_147743_", "place15750", "hold17893", "_148160_", "_148161_", "_148162_",
-  "_148165_", "_148168_", "_148169_", "_148173_", "_148138_", "_148137_", "_148134_", "_148133_", "_148129_",
-  "_148124_", "_148119_", "_148114_", "_148109_", "_148108_", "_148099_", "_148098_", "_148097_", "_148096_",
-  "_148095_", "_148086_", "_148082_", "_148077_", "_148076_", "_148075_", "_148062_", "_148061_", "_148060_",
-  "_148059_", "_148058_", "_148054_", "_148049_", "_148044_", "_148039_", "_148034_", "_148029_", "_148022_",
-  "_148021_", "_148020_", "_148011_", "_148007_", "_148002_", "_148001_", "_148000_", "_147987_", "_147986_",
-  "_147985_", "_147984_", "_147983_", "_147979_", "_147974_", "_147969_", "_147963_", "_147958_", "_147953_",
-  "_147911_", "_147908_", "_147907_", "_147906_", "_147897_", "_147893_", "_147888_", "_147887_", "_147886_",
-  "_147873_", "_147867_", "_147866_", "_147853_", "_147836_", "_147819_", "_147802_", "_147785_", "_147766_",
-  "_148789_", "_148788_", "_148787_", "place12297", "rebuffer18962", "place12298", "_148786_", "_148946_",
-  "_148959_", "_148958_", "_148957_", "_148956_", "_148955_", "_120785_", "_120784_", "_120783_", "_120774_",
-  "_116177_", "_116176_", "_116175_", "_116174_", "_116173_", "_116172_", "_116171_", "_116170_", "_116169_",
-  "place15825", "_116164_", "_116160_", "_141206_", "_119253_", "_119252_", "_119242_", "_119241_", "_119247_",
-  "_144030_", "_144029_", "u_port0.u_tlb.s1_error$_SDFF_PN1_", "u_port1.u_tlb.s1_error$_SDFF_PN1_",
-  "u_regs.u_channels.u_reply_fifo.entry[2][0]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][10]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[2][11]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][12]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[2][13]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][14]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[2][15]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][16]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[2][17]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][18]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[2][19]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][1]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[2][20]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][21]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[2][22]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][23]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[2][24]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][25]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[2][26]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][27]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[2][28]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][29]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[2][2]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][30]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[2][31]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][32]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[2][33]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][3]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[2][4]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][5]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[2][6]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][7]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[2][8]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][9]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[3][0]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][10]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[3][11]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][12]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[3][13]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][14]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[3][15]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][16]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[3][17]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][18]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[3][19]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][1]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[3][20]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][21]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[3][22]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][23]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[3][24]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][25]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[3][26]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][27]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[3][28]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][29]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[3][2]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][30]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[3][31]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][32]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[3][33]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][3]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[3][4]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][5]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[3][6]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][7]$_DFF_P_",
-  "u_regs.u_channels.u_reply_fifo.entry[3][8]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][9]$_DFF_P_",
+  "_149759_", "input1602", "_149103_", "place16614", "input1601", "place16082", "_149102_", "input1600", "_149751_",
+  "_149750_", "_149749_", "_149748_", "_149747_", "_149757_", "_149756_", "_149733_", "_149732_", "_149731_",
+  "_116115_", "_116114_", "_116119_", "_116118_", "_116122_", "_116121_", "_116126_", "_116125_", "_116129_",
+  "_116128_", "_116134_", "_116133_", "_116137_", "_116136_", "_116140_", "_116139_", "_116143_", "_116142_",
+  "_149728_", "_149727_", "_116095_", "_116094_", "_116099_", "_116098_", "_116102_", "_116101_", "_116107_",
+  "_116106_", "_116111_", "_116110_", "place12983", "_116145_", "_116144_", "_149742_", "_149741_", "_149735_",
+  "_084252_", "_149755_", "_149754_", "_149734_", "_148436_", "_148435_", "_148444_", "_148443_", "_148446_",
+  "_148445_", "_148449_", "_148448_", "_148451_", "_148450_", "_148453_", "_148452_", "_148455_", "_148454_",
+  "_147154_", "_147153_", "_147166_", "_147165_", "_148461_", "_148460_", "_147168_", "_147167_", "_147226_",
+  "_147225_", "_147228_", "_147227_", "_147232_", "_147231_", "_147255_", "_147254_", "_147286_", "_147285_",
+  "_147292_", "_147291_", "_147315_", "_147314_", "_147499_", "_147498_", "_147501_", "_147500_", "_148484_",
+  "_148483_", "_147522_", "_147521_", "_148171_", "_148170_", "_148197_", "_148196_", "_148199_", "_148198_",
+  "_148201_", "_148200_", "_148203_", "_148202_", "_148206_", "_148205_", "_148208_", "_148207_", "_148212_",
+  "_148211_", "_148214_", "_148213_", "place15749", "_148733_", "_148732_", "_149746_", "_149745_", "_149744_",
+  "_149736_", "_149240_", "_149239_", "_146995_", "_146994_", "_146993_", "_146992_", "_140036_", "_140035_",
+  "_140034_", "_140033_", "_140012_", "_140043_", "_140042_", "_140041_", "_140040_", "_140031_", "_140029_",
+  "_140028_", "_140026_", "_140025_", "_140024_", "_140023_", "_140039_", "_140037_", "_140022_", "_140020_",
+  "_140027_", "_146777_", "_146776_", "_141244_", "_141242_", "_149538_", "_149537_", "_118660_", "_118659_",
+  "_118015_", "_118097_", "_118178_", "_118259_", "_118341_", "_118340_", "_118327_", "_118312_", "_118311_",
+  "_118310_", "_118309_", "_118308_", "_118307_", "_118303_", "_118301_", "_118300_", "_118299_", "_118298_",
+  "_118294_", "_118292_", "_118291_", "_118278_", "_118276_", "_118275_", "_118274_", "_118273_", "_118272_",
+  "_118270_", "_118269_", "_118268_", "_118267_", "_118266_", "_118262_", "_118260_", "_118423_", "_118506_",
+  "_149594_", "_116294_", "_149687_", "_116366_", "_116365_", "_116364_", "_116362_", "_116360_", "_116359_",
+  "_116354_", "_116350_", "_116424_", "_116376_", "_116375_", "_116374_", "_116373_", "_116369_", "_116367_",
+  "_116478_", "_116436_", "_116435_", "_116434_", "_116427_", "_116425_", "_116598_", "_116597_", "_116596_",
+  "_116582_", "_116580_", "_116579_", "_116575_", "_116574_", "_116572_", "_116566_", "_116539_", "_116526_",
+  "_116525_", "_116507_", "_116504_", "_116502_", "_116501_", "_116499_", "_116497_", "_116494_", "_116493_",
+  "_116491_", "_116490_", "_116483_", "_116479_", "_116684_", "_116683_", "_116682_", "_116660_", "_116659_",
+  "_116658_", "_116657_", "_116656_", "_116655_", "_116654_", "_116650_", "_116648_", "_116632_", "_116631_",
+  "_116618_", "_116617_", "_116615_", "_116614_", "_116612_", "_116611_", "_116609_", "_116608_", "_116606_",
+  "_116602_", "_116599_", "_116766_", "_116765_", "_116764_", "_116754_", "_116753_", "_116752_", "_116750_",
+  "_116749_", "_116748_", "_116744_", "_116728_", "_116715_", "_116714_", "_116700_", "_116699_", "_116698_",
+  "_116697_", "_116696_", "_116695_", "_116694_", "_116693_", "_116691_", "_116687_", "_116685_", "_116855_",
+  "_116854_", "_116853_", "_116831_", "_116830_", "_116829_", "_116828_", "_116827_", "_116826_", "_116822_",
+  "_116811_", "_116798_", "_116797_", "_116782_", "_116781_", "_116780_", "_116779_", "_116778_", "_116776_",
+  "_116775_", "_116774_", "_116773_", "_116769_", "_116767_", "_116952_", "_116951_", "_116950_", "_116937_",
+  "_116917_", "_116915_", "_116914_", "_116913_", "_116912_", "_116911_", "_116910_", "_116906_", "_116904_",
+  "_116903_", "_116885_", "_116883_", "_116881_", "_116880_", "_116878_", "_116877_", "_116875_", "_116874_",
+  "_116873_", "_116868_", "_116865_", "_116864_", "_116863_", "_116862_", "_116858_", "_116856_", "_117042_",
+  "_117023_", "_117010_", "_117009_", "_117008_", "_116984_", "_116983_", "_116982_", "_116981_", "_116980_",
+  "_116979_", "_116978_", "_117130_", "_117129_", "_117128_", "_117108_", "_117107_", "_117106_", "_117104_",
+  "_117103_", "_117102_", "_117098_", "_117096_", "_117095_", "_117094_", "_117093_", "_117092_", "_117089_",
+  "_117088_", "_117084_", "_117082_", "_117081_", "_117080_", "_117079_", "_117075_", "_117073_", "_117072_",
+  "_117071_", "_117069_", "_117068_", "_117067_", "_117066_", "_117065_", "_117051_", "_117050_", "_117049_",
+  "_117045_", "_117043_", "_115967_", "_115966_", "_115965_", "_115964_", "_115936_", "_115935_", "_115931_",
+  "_115927_", "_115924_", "_115923_", "_115921_", "_115920_", "_115917_", "_115915_", "_115914_", "_115913_",
+  "_115912_", "_115910_", "_115907_", "_115905_", "_115904_", "_115898_", "_115896_", "_115895_", "_115848_",
+  "_115768_", "_115767_", "_115766_", "_115764_", "_115763_", "_115762_", "_117209_", "_117208_", "_117207_",
+  "_117173_", "_117160_", "_117159_", "_117146_", "_117145_", "_117144_", "_117143_", "_117140_", "_117295_",
+  "_117294_", "_117293_", "_117275_", "_117274_", "_117273_", "_117272_", "_117271_", "_117270_", "_117266_",
+  "_117252_", "_117242_", "_117241_", "_117240_", "_117239_", "_117238_", "_117237_", "_117236_", "_117218_",
+  "_117217_", "_117216_", "_117212_", "_117210_", "_117373_", "_117372_", "_117371_", "_117338_", "_117325_",
+  "_117324_", "_117310_", "_117309_", "_117308_", "_117307_", "_117305_", "_117451_", "_117450_", "_117449_",
+  "_117434_", "_117433_", "_117432_", "_117431_", "_117430_", "_117429_", "_117425_", "_117423_", "_117422_",
+  "_117421_", "_117420_", "_117419_", "_117418_", "_117417_", "_117413_", "_117411_", "_117410_", "_117409_",
+  "_117408_", "_117404_", "_117402_", "_117401_", "_117400_", "_117399_", "_117398_", "_117397_", "_117396_",
+  "_117395_", "_117382_", "_117381_", "_117380_", "_117376_", "_117374_", "_117533_", "_117532_", "_117531_",
+  "_117498_", "_117497_", "_117484_", "_117483_", "_117482_", "_117481_", "_117480_", "_117479_", "_117478_",
+  "_117477_", "_117609_", "_117608_", "_117607_", "_117606_", "_117605_", "_117603_", "_117601_", "_117600_",
+  "_117599_", "_117586_", "_117585_", "_117584_", "_117580_", "_117578_", "_117570_", "_117558_", "_117551_",
+  "_117550_", "_117547_", "_117545_", "_117544_", "_117543_", "_117542_", "_117541_", "_117540_", "_117539_",
+  "_117535_", "_117691_", "_117773_", "_117855_", "_117935_", "_149562_", "_149559_", "_149558_", "_141241_",
+  "_141240_", "_141239_", "_141237_", "_141235_", "_119251_", "_119250_", "_119249_", "_119248_", "_119243_",
+  "_149258_", "_149257_", "_149256_", "_119256_", "_119255_", "_119254_", "_084271_", "_119236_", "_119235_",
+  "_149272_", "_149271_", "_149270_", "_119239_", "_119238_", "_119234_", "_119233_", "_119127_", "_119126_",
+  "_149324_", "_149323_", "_143514_", "_119131_", "_119130_", "_119129_", "_119125_", "_119117_", "_149128_",
+  "_149127_", "_149126_", "_145258_", "_145661_", "_145660_", "_145657_", "_145656_", "_145652_", "_145646_",
+  "_145641_", "_145636_", "_145631_", "_145626_", "_145620_", "_145619_", "_145618_", "_145617_", "_145608_",
+  "_145604_", "_145603_", "_145598_", "_145597_", "_145596_", "_145583_", "_145582_", "_145581_", "_145580_",
+  "_145579_", "_145578_", "_145569_", "_145565_", "_145564_", "_145559_", "_145558_", "_145557_", "_145543_",
+  "_145542_", "_145541_", "_145540_", "_145531_", "_145527_", "_145522_", "_145521_", "_145520_", "_145507_",
+  "_145504_", "_145503_", "_145502_", "_145493_", "_145489_", "_145488_", "_145483_", "_145482_", "_145481_",
+  "_145467_", "_145466_", "_145465_", "_145464_", "_145455_", "_145450_", "_145445_", "_145444_", "_145443_",
+  "_145430_", "_145429_", "_145428_", "_145427_", "_145426_", "_145425_", "_145416_", "_145412_", "_145407_",
+  "_145406_", "_145405_", "_145392_", "_146215_", "place12277", "rebuffer18752", "_146525_", "_146538_", "_146537_",
+  "_146536_", "_146535_", "_130421_", "_130420_", "_130419_", "_130418_", "_130417_", "_130416_", "_130415_",
+  "_147743_", "place15750", "hold17893", "_148160_", "_148161_", "_148162_", "_148165_", "_148168_", "_148169_",
+  "_148173_", "_148138_", "_148137_", "_148136_", "_148135_", "_148134_", "_148133_", "_148129_", "_148124_",
+  "_148119_", "_148114_", "_148109_", "_148108_", "_148097_", "_148096_", "_148095_", "_148086_", "_148082_",
+  "_148077_", "_148076_", "_148075_", "_148062_", "_148061_", "_148060_", "_148059_", "_148058_", "_148054_",
+  "_148049_", "_148044_", "_148039_", "_148034_", "_148029_", "_148022_", "_148021_", "_148020_", "_148011_",
+  "_148007_", "_148002_", "_148001_", "_148000_", "_147987_", "_147986_", "_147985_", "_147984_", "_147983_",
+  "_147979_", "_147974_", "_147969_", "_147963_", "_147958_", "_147953_", "_147948_", "_147911_", "_147908_",
+  "_147907_", "_147906_", "_147897_", "_147893_", "_147888_", "_147887_", "_147886_", "_147867_", "_147866_",
+  "_147853_", "_147836_", "_147819_", "_147802_", "_147785_", "_147766_", "_148789_", "_148788_", "_148787_",
+  "place12297", "rebuffer18962", "place12298", "_148786_", "_148946_", "_148959_", "_148958_", "_148957_",
+  "_148956_", "_148955_", "_120785_", "_120784_", "_120783_", "_116177_", "_116176_", "_116175_", "_116174_",
+  "_116173_", "_116172_", "_116171_", "_116170_", "_116169_", "place15825", "_116164_", "_116160_", "_141206_",
+  "_119253_", "_119252_", "_119242_", "_119241_", "_119247_", "_144030_", "u_port0.u_tlb.s1_error$_SDFF_PN1_",
+  "u_port1.u_tlb.s1_error$_SDFF_PN1_", "u_regs.u_channels.u_reply_fifo.entry[2][0]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[2][10]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][11]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[2][12]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][13]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[2][14]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][15]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[2][16]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][17]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[2][18]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][19]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[2][1]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][20]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[2][21]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][22]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[2][23]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][24]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[2][25]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][26]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[2][27]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][28]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[2][29]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][2]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[2][30]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][31]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[2][32]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][33]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[2][3]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][4]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[2][5]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][6]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[2][7]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][8]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[2][9]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][0]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[3][10]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][11]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[3][12]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][13]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[3][14]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][15]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[3][16]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][17]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[3][18]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][19]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[3][1]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][20]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[3][21]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][22]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[3][23]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][24]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[3][25]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][26]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[3][27]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][28]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[3][29]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][2]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[3][30]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][31]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[3][32]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][33]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[3][3]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][4]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[3][5]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][6]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[3][7]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[3][8]$_DFF_P_",
+  "u_regs.u_channels.u_reply_fifo.entry[3][9]$_DFF_P_",
   "u_regs.u_channels.u_reply_fifo.g_head.head_valid$_SDFFE_PN0P_",
   "u_regs.u_channels.u_reply_fifo.read_bin[2]$_SDFFE_PP0P_", "u_regs.u_channels.u_reply_fifo.read_data[0]$_DFF_P_",
   "u_regs.u_channels.u_reply_fifo.read_data[10]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.read_data[11]$_DFF_P_",
@@ -177,7 +176,12 @@ except = [
   "u_regs.u_control.tlb_enable_next[1]$_DFF_P_", "u_regs.u_control.tlb_enable_write$_SDFF_PP0_",
   "u_port0.u_tlb.xreq_error$_SDFF_PN1_", "u_port1.u_tlb.xreq_error$_SDFF_PN1_", "eco_swfence_gate_1",
   "eco_swfence_gate_2", "eco_swfence_gate_3", "eco_swfence_gate_4", "eco_swfence_gate_1_buffer",
-  "eco_swfence_gate_2_buffer", "eco_swfence_gate_3_buffer", "eco_swfence_gate_4_buffer"
+  "eco_swfence_gate_2_buffer", "eco_swfence_gate_3_buffer", "eco_swfence_gate_4_buffer",
+  "u_resets.u_fab.reset$_DFF_P_", "u_resets.u_fab.stage1$_DFF_P_", "u_resets.u_reg.reset$_DFF_P_",
+  "u_resets.u_reg.stage1$_DFF_P_", "u_resets.u_reg_sys.reset$_DFF_P_", "u_resets.u_reg_sys.stage1$_DFF_P_",
+  "u_resets.u_sys.reset$_DFF_P_", "u_resets.u_sys.stage1$_DFF_P_", "u_resets.u_sys_fab.u_target_sync.q$_DFF_P_",
+  "u_resets.u_sys_fab.u_target_sync.stage1$_DFF_P_", "u_resets.u_sys_reg.u_target_sync.q$_DFF_P_",
+  "u_resets.u_sys_reg.u_target_sync.stage1$_DFF_P_", "eco_swfence_clock_buffer_1", "eco_swfence_clock_buffer_2"
 ]
 reason = "gates of the old cones that drive nothing after the patch are removed; the added registers are the s1_error flops of each port, the reply FIFO's two new entries, its wider pointers and its head register, and the register control's delayed write of the TLB enables, which hang on the tree through their own clock gates where synthesis gave them one; each xreq_error flop now holds the refusal bit, which is clocked every cycle of the port clock"
 
@@ -190,15 +194,15 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 3245
+max = 3397
 
 [[goal]]
 figure = "cells_removed"
-max = 811
+max = 797
 
 [[goal]]
 figure = "nets_rerouted"
-max = 11844
+max = 12272
 
 # Macros
 [[macro]]
@@ -212,11 +216,11 @@ model = ["macros/fakeram7_64x256.sv"]
 # Modes
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/func.sdc"]
+sdc = ["eco/swfence/sdc/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/sdc/shift.sdc"]
+sdc = ["eco/swfence/sdc/shift.sdc"]
 
 # Structure
 [[allow]]

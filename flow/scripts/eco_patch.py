@@ -583,7 +583,17 @@ def main():
             added_registers[new.register(inst)] = inst
     # synthesis numbers its clock gates, and the number can belong to another cell of the database
     gate_names = {inst: f"{NEW_PREFIX}_gate_{index + 1}" for index, inst in enumerate(sorted(added_gates.values()))}
-    stray = [key for key in only_new if key[1] not in added_registers]
+    # registers that keep their name but take a cell with inputs that the old one lacks (an asynchronous set or
+    # clear) are swapped in place for the new cell, which has no scan twin
+    swapped = {}
+    for key in only_new:
+        if key[1] in old_registers and key[1] not in added_registers:
+            inst = next(inst for inst in new.masters if new.is_cut(inst) and new.register(inst) == key[1])
+            swapped[key[1]] = inst
+    for name, inst in swapped.items():
+        if not cells[new.masters[inst]].sequential:
+            fail(f"{inst} ({new.masters[inst]}) gains inputs and is no register")
+    stray = [key for key in only_new if key[1] not in added_registers and key[1] not in swapped]
     if stray:
         fail(f"the new synthesis has roots that belong to no added register: {stray[:5]}")
     added_roots = {key: new_roots[key] for key in only_new}
@@ -828,6 +838,10 @@ def main():
                 else:
                     pins[pin] = mapped[net]
             connections[name] = (new.masters[inst], pins)
+        swaps = {}
+        for name, inst in swapped.items():
+            pins = {key[2]: mapped[net] for key, net in added_roots.items() if key[1] == name}
+            swaps[database_root_inst(database, ("root", name, "D"))] = (new.masters[inst], pins)
         for net, source in inverters.items():
             connections[f"{NEW_PREFIX}_cell_{len(added) + len(connections) + 1}"] = \
                 (INVERTER, {"A": source, "Y": new_nets[net]})
@@ -865,7 +879,7 @@ def main():
                     load_count[other] -= 1
                     work_list.append(other)
 
-        return rewire, connections, removed, new_nets, mapped
+        return rewire, connections, removed, new_nets, mapped, swaps
 
     # Nets reused by signature are proved one by one in a batch, and those that fail are copied instead
     by_signature_used = {}
@@ -874,9 +888,9 @@ def main():
     unrectified = set()
     with tempfile.TemporaryDirectory() as work:
         for attempt in range(24):
-            rewire, connections, removed, new_nets, mapped = build(bool(by_signature), blocked, unrectified)
+            rewire, connections, removed, new_nets, mapped, swaps = build(bool(by_signature), blocked, unrectified)
             pairs = {("reuse", net): (net, reuse) for net, reuse in by_signature_used.items()}
-            failing = changed_among(new, patched(database, connections, rewire, removed), pairs, work) \
+            failing = changed_among(new, patched(database, connections, rewire, removed, swaps), pairs, work) \
                 if pairs else []
             print(f"eco_patch: {len(pairs)} nets reused by signature, {len(failing)} of them not equivalent")
             if failing:
@@ -884,7 +898,7 @@ def main():
                 continue
             roots = {key: (new_roots[key], net) for key, _, net in rewire}
             roots.update({key: (net, mapped[net]) for key, net in added_roots.items()})
-            failing = changed_among(new, patched(database, connections, rewire, removed), roots, work)
+            failing = changed_among(new, patched(database, connections, rewire, removed, swaps), roots, work)
             print(f"eco_patch: {len(roots)} patched roots, {len(failing)} of them not equivalent")
             if not failing:
                 break
@@ -948,11 +962,20 @@ def main():
     print(f"eco_patch: {len(siblings)} registers and {len(gate_siblings)} clock gates added, "
           f"{len(moves)} registers move to another clock")
 
+    # an added register whose neighbours all move away would hang alone on their old clock net, which can be a
+    # bare gate output far off: it gets a clock buffer of its own
+    buffered = [inst for inst in sorted(siblings) if inst not in register_gate and all(
+        other in moves for other in siblings[inst])]
+    clock_buffers = {inst: f"{NEW_PREFIX}_clock_buffer_{index + 1}" for index, inst in enumerate(buffered)}
+
     touched = set(new_nets.values()) | {net for _, _, net in rewire} | {old_net for _, old_net, _ in rewire}
     for _, pins in connections.values():
         touched.update(net for net in pins.values() if net)
     for inst in removed:
         touched.update(database.pins[inst].values())
+    for inst, (_, pins) in swaps.items():
+        touched.update(database.pins[inst].values())
+        touched.update(pins.values())
     existing = sorted(net for net in touched if net not in set(new_nets.values()))
 
     # edits
@@ -965,12 +988,16 @@ def main():
         "# added registers and the registers of the database that share their clock",
         "set ::eco_new_registers [list " + " ".join(
             "{{" + inst + "} {" + " ".join("{" + other + "}" for other in siblings[inst]) + "} {"
-            + register_gate.get(inst, "") + "}}"
+            + register_gate.get(inst, "") + "} {" + clock_buffers.get(inst, "") + "}}"
             for inst in sorted(siblings)) + "]",
         "# added clock gates and the clock gates of the database that share their clock",
         "set ::eco_new_gates [list " + " ".join(
             "{{" + gate_names[inst] + "} {" + " ".join("{" + other + "}" for other in gate_siblings[inst]) + "}}"
             for inst in sorted(gate_siblings)) + "]",
+        "# registers of the database swapped in place for a cell without scan, and the nets of its added inputs",
+        "set ::eco_swapped_registers [list " + " ".join(
+            "{{" + inst + "} " + master + " {" + " ".join(f"{pin} {{{net}}}" for pin, net in sorted(pins.items()))
+            + "}}" for inst, (master, pins) in sorted(swaps.items())) + "]",
         "# registers of the database that move to another clock, and the registers that have it",
         "set ::eco_clock_moves [list " + " ".join(
             "{{" + inst + "} {" + " ".join("{" + other + "}" for other in others) + "}}"
@@ -1001,6 +1028,10 @@ def main():
     listing += [f"{name}  {master}  " + " ".join(f"{pin}={net}" for pin, net in sorted(pins.items()) if net)
                 for name, (master, pins) in sorted(connections.items(),
                                                    key=lambda item: cell_order(item[0]))]
+    listing += ["", "## registers swapped in place"]
+    listing += [f"{inst}  {database.masters[inst]} -> {master}  " + " ".join(f"{pin}={net}" for pin, net in
+                                                                           sorted(pins.items()))
+                for inst, (master, pins) in sorted(swaps.items())]
     listing += ["", "## registers that move to another clock"]
     listing += [f"{inst}  {old.clock_source(inst)[0]} -> {new.clock_source(new_by_register[old.register(inst)])[0]}"
                 for inst in sorted(moves)]
@@ -1015,6 +1046,8 @@ def main():
         "registers_added": sorted(siblings),
         "clock_gates_added": sorted(gate_names.values()),
         "registers_moved_to_another_clock": sorted(moves),
+        "registers_swapped": sorted(swaps),
+        "clock_buffers_added": sorted(clock_buffers.values()),
         "cells_added": len(connections),
         "cells_removed": len(removed),
         "nets_created": len(set(new_nets.values())),
@@ -1030,7 +1063,7 @@ def cell_order(name):
     return (1, int(match.group(1)), "") if match else (0, 0, name)
 
 
-def patched(database, connections, rewire, removed):
+def patched(database, connections, rewire, removed, swaps):
     """The database's netlist with the patch applied, for the proof."""
     result = copy.copy(database)
     result.masters = dict(database.masters)
@@ -1038,6 +1071,11 @@ def patched(database, connections, rewire, removed):
     for inst in removed:
         del result.masters[inst]
         del result.pins[inst]
+    for inst, (master, pins) in swaps.items():
+        directions = result.cells[master].directions
+        result.masters[inst] = master
+        result.pins[inst] = {pin: net for pin, net in result.pins[inst].items() if pin in directions}
+        result.pins[inst].update(pins)
     for name, (master, pins) in connections.items():
         result.masters[name] = master
         result.pins[name] = {pin: net for pin, net in pins.items() if net}

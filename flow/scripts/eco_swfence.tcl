@@ -7,7 +7,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(FCA_ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
-source $::env(FCA_SDC_FILE)
+# Release 1.0's constraints, and those of the patch's reset set pins once it is in
+source $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 # A trial on a database before extraction has no SPEF (FCA_ECO_SPEF empty)
@@ -63,6 +64,48 @@ foreach entry $::eco_new_registers {
     [$inst findITerm $pin] connect $net
   }
 }
+
+# Swapped registers take a cell without scan, so each leaves its scan chain:
+# the next flop's scan input, or the chain's output port, takes the swapped
+# register's own scan input. The new cell is a little wider, so it is placed
+# again from its old place.
+set swapped_places [dict create]
+foreach entry $::eco_swapped_registers {
+  lassign $entry name master pins
+  set inst [$block findInst $name]
+  set chain_in [[$inst findITerm SI] getNet]
+  set output [[$inst findITerm QN] getNet]
+  foreach term [$output getITerms] {
+    if {[[$term getMTerm] getName] eq "SI"} {
+      $term disconnect
+      $term connect $chain_in
+    }
+  }
+  foreach port [$output getBTerms] {
+    $port disconnect
+    $port connect $chain_in
+  }
+  set connections {}
+  foreach pin {CLK D QN} {
+    lappend connections $pin [[$inst findITerm $pin] getNet]
+  }
+  foreach {pin net} $pins {
+    lappend connections $pin [$block findNet $net]
+  }
+  dict set swapped_places $name [$inst getLocation]
+  lappend ::eco_patch_nets [$chain_in getName] [$output getName] [[[$inst findITerm SE] getNet] getName]
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+    lappend ::eco_patch_nets [$net getName]
+  }
+  dict unset base_cells $name
+  puts "eco_swfence: register $name swapped for $master and taken out of its scan chain"
+}
+set ::eco_patch_nets [lsort -unique $::eco_patch_nets]
+source [file join [file dirname $::env(FCA_SDC_FILE)] reset_sets.sdc]
+
 set new_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $base_cells [$inst getName]]} {
@@ -139,6 +182,9 @@ for {set round 0} {$round < 8} {incr round} {
       dict set places [$inst getName] [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}] 1]
     }
   }
+}
+dict for {name place} $swapped_places {
+  dict set places $name [concat $place 1]
 }
 foreach inst $new_cells {
   lassign [dict get $places [$inst getName]] x y known
@@ -351,9 +397,11 @@ foreach entry $::eco_new_gates {
 # register that shares its clock in the synthesized netlist, and goes into
 # that register's scan chain just ahead of it, so the chain stays in one
 # clock domain and gets one flop longer. A register under an added clock
-# gate takes that gate's clock instead.
+# gate takes that gate's clock instead. A register whose neighbours all move
+# to another clock would be left alone on their net, so it is clocked through
+# a buffer of its own placed beside it.
 foreach entry $::eco_new_registers {
-  lassign $entry name siblings gate
+  lassign $entry name siblings gate clock_buffer
   set inst [$block findInst $name]
   lassign [nearest_register $block $inst $siblings 1] nearest best
   if {$nearest eq ""} {
@@ -363,6 +411,18 @@ foreach entry $::eco_new_registers {
     set clock [dict get $gate_clocks $gate]
   } else {
     set clock [[$nearest findITerm CLK] getNet]
+  }
+  if {$clock_buffer ne ""} {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] $clock_buffer]
+    set buffered [odb::dbNet_create $block ${clock_buffer}_clock]
+    $buffered setSigType CLOCK
+    [$buffer findITerm A] connect $clock
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend new_cells $buffer
+    lappend ::eco_patch_nets [$buffered getName]
+    set clock $buffered
   }
   [$inst findITerm CLK] connect $clock
   [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
@@ -522,16 +582,18 @@ proc estimate_changed_nets {block base_nets touched} {
   }
   puts "eco_swfence: $count new and touched nets estimated from placement"
 }
+# Slew is repaired to 10% under the limit, because routed wires came out
+# longer than their placement estimates and left two pins 0.2 ps over it
 global_route -start_incremental
 estimate_parasitics -placement
-repair_design -slew_margin 0 -cap_margin 0 -verbose
+repair_design -slew_margin 10 -cap_margin 0 -verbose
 read_extraction
 estimate_changed_nets $block $base_nets $touched
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -verbose
-repair_design -slew_margin 0 -cap_margin 0 -verbose
+repair_design -slew_margin 10 -cap_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(FCA_HOLD_MARGIN) -max_buffer_percent $::env(FCA_HOLD_BUFFER_PERCENT) -verbose
 
 # Base cells that repair made wider take their old master back

@@ -2,8 +2,9 @@
 """Write the ECO's [frozen] except list and its goals into a sign-off configuration.
 
 The names come from eco_patch.py's summary and listing: the gates that the patch
-removes, the registers that it adds, the registers that move to another clock,
-and the added clock gates with the buffer that eco_swfence.tcl gives each. The
+removes, the registers that it adds, swaps for another cell or moves to another
+clock, the added clock gates with the buffer that eco_swfence.tcl gives each,
+and the clock buffers that it gives a register left alone on its net. The
 goals allow repair a quarter more cells than the patch adds, and twice its
 touched nets for the nets that repair and the router's retries add.
 """
@@ -25,6 +26,7 @@ def except_names(summary, listing):
     gates = summary["clock_gates_added"]
     names = removed + summary["registers_added"] + summary["registers_moved_to_another_clock"] + gates
     names += [gate + "_buffer" for gate in gates]
+    names += summary["registers_swapped"] + summary["clock_buffers_added"]
     return [name.replace("\\", "") for name in names]
 
 
@@ -57,7 +59,7 @@ def main():
     if count != 1:
         sys.exit(f"frozen_table: {options.config} has {count} except lists, expected 1")
 
-    buffers = len(summary["clock_gates_added"])
+    buffers = len(summary["clock_gates_added"]) + len(summary["clock_buffers_added"])
     goals = {
         "cells_moved": 0,
         "cells_added": math.floor(1.25 * (summary["cells_added"] + buffers)),

@@ -1,0 +1,3 @@
+# Release 1.1 scan shift mode
+set sdc_mode shift
+source [file join [file dirname [info script]] func.sdc]
