@@ -35,8 +35,8 @@ change its period, and stop, within a run. Between messages the input fields car
 fails. A register read drives random ``reg_wdata``, so write data that leaks into a read or a down message shows.
 The workload, idle and partial runs keep idle inputs still, since their activity is used for power.
 
-The register clock runs at its specified 5 ns except in one phase of the regs run, which repeats the unmapped
-reads at 2.5 ns. At 5 ns the ``clk_sys`` side copies every access within three ``clk_sys`` cycles of the request,
+The register clock runs at its specified 5 ns except in two phases of the regs run, which repeat the unmapped
+reads and, in release 1.1, write and read soft registers whose address has bit 7 set (0x8080 to 0xFFFC) at 2.5 ns. At 5 ns the ``clk_sys`` side copies every access within three ``clk_sys`` cycles of the request,
 before the next ``clk_reg`` edge, so a front end that lets the held address change after that edge would not be
 seen. 2.5 ns is still slower than ``clk_sys``, which the reset synchronizers need.
 

@@ -79,9 +79,12 @@ swfence-handoff: swfence-timing
 	FCA_DESIGN=$(SWFENCE_DESIGN) $(MAKE) --no-print-directory -f $(FCA_ROOT)/flow/flow.mk \
 	  FCA_SDC_FILE=$(FCA_ROOT)/eco/swfence/sdc/func.sdc flow-handoff-run flow-handoff-check HANDOFF_VARIANT=swfence HANDOFF=$(SWFENCE_HANDOFF) HANDOFF_RUN=$(SWFENCE_RUN)
 
-# Function checks of the patched copy
+# Function checks of the patched copy. The mutants check's model misses the
+# reset pin at two asynchronous set pins (signoff/pending), so the same check
+# with the reset synchronizers simulated as written stands in.
 swfence-function: swfence-source
 	signoff run $(SWFENCE_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/swfence-function
+	signoff run signoff/sabie_fca_swfence_keep.toml --only mutants --out build/signoff/swfence-mutants-keep
 
 # The project's own checks on the ECO's layout, in folders of their own
 SWFENCE_CHECKS_ENV = FCA_DESIGN=$(SWFENCE_DESIGN) FCA_VARIANT=swfence FCA_SYNTH_VARIANT=swfence \
