@@ -103,10 +103,12 @@ swfence-run:
 	signoff run $(SWFENCE_CONFIG) $(SIGNOFF_ARGS)
 
 # The [frozen] except list and goals of the sign-off configuration follow the
-# patch; this writes them from its summary and listing, to be committed
+# patch and the layout; this writes them from the patch's summary and listing
+# and both databases' DEF, to be committed
 swfence-frozen:
 	$(PYTHON_EXE) $(FCA_ROOT)/flow/scripts/frozen_table.py --summary $(SWFENCE_RESULTS)/eco_patch.json \
-	  --listing $(SWFENCE_RESULTS)/eco_patch.txt --config $(FCA_ROOT)/$(SWFENCE_CONFIG)
+	  --listing $(SWFENCE_RESULTS)/eco_patch.txt --config $(FCA_ROOT)/$(SWFENCE_CONFIG) \
+	  --start-def $(ECO_RESULTS)/6_final.def --final-def $(SWFENCE_RESULTS)/6_final.def
 
 # Release 1.0 through its own sign-off, then the ECO through its own
 swfence-signoff: signoff swfence-handoff

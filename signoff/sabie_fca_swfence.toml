@@ -177,11 +177,8 @@ except = [
   "u_port0.u_tlb.xreq_error$_SDFF_PN1_", "u_port1.u_tlb.xreq_error$_SDFF_PN1_", "eco_swfence_gate_1",
   "eco_swfence_gate_2", "eco_swfence_gate_3", "eco_swfence_gate_4", "eco_swfence_gate_1_buffer",
   "eco_swfence_gate_2_buffer", "eco_swfence_gate_3_buffer", "eco_swfence_gate_4_buffer",
-  "u_resets.u_fab.reset$_DFF_P_", "u_resets.u_fab.stage1$_DFF_P_", "u_resets.u_reg.reset$_DFF_P_",
-  "u_resets.u_reg.stage1$_DFF_P_", "u_resets.u_reg_sys.reset$_DFF_P_", "u_resets.u_reg_sys.stage1$_DFF_P_",
-  "u_resets.u_sys.reset$_DFF_P_", "u_resets.u_sys.stage1$_DFF_P_", "u_resets.u_sys_fab.u_target_sync.q$_DFF_P_",
-  "u_resets.u_sys_fab.u_target_sync.stage1$_DFF_P_", "u_resets.u_sys_reg.u_target_sync.q$_DFF_P_",
-  "u_resets.u_sys_reg.u_target_sync.stage1$_DFF_P_", "eco_swfence_clock_buffer_1", "eco_swfence_clock_buffer_2"
+  "u_resets.u_fab.reset$_DFF_P_", "u_resets.u_sys_fab.u_target_sync.q$_DFF_P_", "eco_swfence_clock_buffer_1",
+  "eco_swfence_clock_buffer_2"
 ]
 reason = "gates of the old cones that drive nothing after the patch are removed; the added registers are the s1_error flops of each port, the reply FIFO's two new entries, its wider pointers and its head register, and the register control's delayed write of the TLB enables, which hang on the tree through their own clock gates where synthesis gave them one; each xreq_error flop now holds the refusal bit, which is clocked every cycle of the port clock"
 
@@ -248,20 +245,24 @@ reason = "registers are 32-bit words, so the byte offset is ignored"
 [[crossing]]
 scheme = "reset"
 from = ["rst_sys_n"]
-to = ["u_resets.u_sys.stage1"]
-reason = "asynchronous reset pin into its own reset synchronizer"
+to = [
+  "u_resets.u_sys.stage1", "u_resets.u_sys.reset",
+  "u_resets.u_sys_fab.u_target_sync.stage1", "u_resets.u_sys_fab.u_target_sync.q",
+  "u_resets.u_sys_reg.u_target_sync.stage1", "u_resets.u_sys_reg.u_target_sync.q",
+]
+reason = "asynchronous reset pin that sets both flops of its own reset synchronizer and of the two reset bridges' target synchronizers in clk_fab and clk_reg"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_fab_n"]
-to = ["u_resets.u_fab.stage1"]
-reason = "asynchronous reset pin into its own reset synchronizer"
+to = ["u_resets.u_fab.stage1", "u_resets.u_fab.reset"]
+reason = "asynchronous reset pin that sets both flops of its own reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_reg_n"]
-to = ["u_resets.u_reg.stage1", "u_resets.u_reg_sys.stage1"]
-reason = "asynchronous reset pin into the clk_reg synchronizer and the clk_sys copy for the register block"
+to = ["u_resets.u_reg.stage1", "u_resets.u_reg.reset", "u_resets.u_reg_sys.stage1", "u_resets.u_reg_sys.reset"]
+reason = "asynchronous reset pin that sets both flops of the clk_reg synchronizer and of the clk_sys copy for the register block"
 
 [[crossing]]
 scheme = "synchroniser"

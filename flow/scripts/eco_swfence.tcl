@@ -66,31 +66,90 @@ foreach entry $::eco_new_registers {
 }
 
 # Swapped registers take a cell without scan, so each leaves its scan chain:
-# the next flop's scan input, or the chain's output port, takes the swapped
-# register's own scan input. The new cell is a little wider, so it is placed
-# again from its old place.
+# the next flop's scan input, the buffers in front of it, or the chain's
+# output port take the swapped register's own scan input. An added pin on a
+# reset port's net takes the port's input buffer instead. The new cell is a
+# little wider, so it is placed again from its old place.
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+proc scan_only {net} {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    return 0
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    if {[[$term getMTerm] getName] eq "SI"} {
+      continue
+    }
+    if {![is_buffer $inst] || ![scan_only [[$inst findITerm Y] getNet]]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc input_buffer {net} {
+  if {[llength [$net getBTerms]] == 0} {
+    return $net
+  }
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal] && [is_buffer [$term getInst]]} {
+      lappend buffers [[$term getInst] getName]
+    }
+  }
+  if {[llength $buffers]} {
+    return [[[$block findInst [lindex [lsort $buffers] 0]] findITerm Y] getNet]
+  }
+  # The patch removed the port's only load, so the set pins get a buffer of
+  # their own beside the pin
+  set name eco_swfence_input_[$net getName]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $name]
+  set buffered [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+  dict set ::eco_input_places $name [list $x $y 1]
+  lappend ::eco_patch_nets [$net getName] [$buffered getName]
+  return $buffered
+}
+set ::eco_input_places [dict create]
 set swapped_places [dict create]
 foreach entry $::eco_swapped_registers {
   lassign $entry name master pins
   set inst [$block findInst $name]
   set chain_in [[$inst findITerm SI] getNet]
   set output [[$inst findITerm QN] getNet]
+  set moved_loads {}
   foreach term [$output getITerms] {
-    if {[[$term getMTerm] getName] eq "SI"} {
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    set load [$term getInst]
+    if {[[$term getMTerm] getName] eq "SI" || ([is_buffer $load] && [scan_only [[$load findITerm Y] getNet]])} {
       $term disconnect
       $term connect $chain_in
+      lappend moved_loads [$load getName]
     }
   }
   foreach port [$output getBTerms] {
     $port disconnect
     $port connect $chain_in
+    lappend moved_loads [$port getName]
   }
   set connections {}
   foreach pin {CLK D QN} {
     lappend connections $pin [[$inst findITerm $pin] getNet]
   }
   foreach {pin net} $pins {
-    lappend connections $pin [$block findNet $net]
+    lappend connections $pin [input_buffer [$block findNet $net]]
   }
   dict set swapped_places $name [$inst getLocation]
   lappend ::eco_patch_nets [$chain_in getName] [$output getName] [[[$inst findITerm SE] getNet] getName]
@@ -101,7 +160,10 @@ foreach entry $::eco_swapped_registers {
     lappend ::eco_patch_nets [$net getName]
   }
   dict unset base_cells $name
-  puts "eco_swfence: register $name swapped for $master and taken out of its scan chain"
+  if {![llength $moved_loads]} {
+    error "eco_swfence.tcl: no scan load follows $name"
+  }
+  puts "eco_swfence: register $name swapped for $master, its scan loads [join $moved_loads {, }] moved to [$chain_in getName]"
 }
 set ::eco_patch_nets [lsort -unique $::eco_patch_nets]
 source [file join [file dirname $::env(FCA_SDC_FILE)] reset_sets.sdc]
@@ -185,6 +247,9 @@ for {set round 0} {$round < 8} {incr round} {
 }
 dict for {name place} $swapped_places {
   dict set places $name [concat $place 1]
+}
+dict for {name place} $::eco_input_places {
+  dict set places $name $place
 }
 foreach inst $new_cells {
   lassign [dict get $places [$inst getName]] x y known

@@ -1,4 +1,5 @@
-# Timing ECO on the routed swfence database (FCA_ECO_INPUT): cells on the
+# Timing ECO on the routed swfence database (FCA_ECO_INPUT): the launching
+# flop of a path under the hold floor takes its slower twin, then cells on the
 # worst setup paths take their SLVT twin, one at a time (data-path cells
 # first, then the path's launching and capturing scan flops), until the worst setup
 # slack reaches FCA_VT_SETUP_TARGET (ps). A twin has the same footprint and
@@ -101,13 +102,68 @@ set start_setup [setup_worst]
 set start_hold [hold_worst]
 puts [format "eco_swfence_vt: start, setup %.2f ps, hold %.2f ps, target setup %.2f ps, hold floor %.2f ps" \
   $start_setup $start_hold $target $floor]
-if {$start_hold < $floor} {
-  error "eco_swfence_vt.tcl: hold is already below the floor ($start_hold ps)"
-}
 
 set listing [open $::env(FCA_VT_LISTING) w]
-puts $listing "# eco_swfence_vt.tcl: SLVT swaps on the routed swfence database, in order"
+puts $listing "# eco_swfence_vt.tcl: threshold-voltage swaps on the routed swfence database, in order"
 puts $listing "# cell\told master\tnew master\tendpoint\tpath slack before (ps)\tafter (ps)\tworst hold after (ps)"
+
+# Hold under the floor: the path's launching flop takes its slower twin
+# (SLVT to LVT, LVT to RVT), which keeps its footprint and pins, as long as
+# setup on its own pins stays at the target
+proc slower_twin {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(SDFHx[1-4]|DFFHQNx[1-3])_ASAP7_75t_(SL|L)$} $master -> base vt]} {
+    return ""
+  }
+  return ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]
+}
+proc cell_setup {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set hold_swaps 0
+while {[hold_worst] < $floor} {
+  set path_end [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
+  set slack [end_slack $path_end]
+  set endpoint [$path_end pin]
+  set endpoint_name [get_full_name $endpoint]
+  set launch ""
+  foreach pin [lrange [[$path_end path] pins] 1 end] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      break
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && [is_register $inst]} {
+      set launch $cell
+      break
+    }
+  }
+  if {$launch eq "" || [slower_twin $inst] eq "" || $hold_swaps >= 20} {
+    error [format "eco_swfence_vt.tcl: hold %.2f ps to %s, and no launching flop can take a slower twin" \
+      $slack $endpoint_name]
+  }
+  set old [[$inst getMaster] getName]
+  set twin [slower_twin $inst]
+  replace_cell $launch [lindex [get_lib_cells */$twin] 0]
+  set after [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -to $endpoint] 0] slack]]
+  set own_setup [cell_setup $launch]
+  if {$after <= $slack || $own_setup < $target} {
+    error [format "eco_swfence_vt.tcl: %s as %s takes hold to %s from %.2f to %.2f ps, setup on its pins %.2f ps" \
+      [$inst getName] $twin $endpoint_name $slack $after $own_setup]
+  }
+  incr hold_swaps
+  puts $listing [format "%s\t%s\t%s\t%s\t%.2f\t%.2f\t%.2f" [$inst getName] $old $twin $endpoint_name $slack $after \
+    [hold_worst]]
+  puts [format "eco_swfence_vt: %s %s to %s for hold, path to %s %.2f to %.2f ps, setup on its pins %.2f ps" \
+    [$inst getName] $old $twin $endpoint_name $slack $after $own_setup]
+}
 # A refusal holds for one endpoint: the same cell may gain on another path
 set refused [dict create]
 set ::min_gain 0.2

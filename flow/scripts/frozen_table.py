@@ -4,7 +4,9 @@
 The names come from eco_patch.py's summary and listing: the gates that the patch
 removes, the registers that it adds, swaps for another cell or moves to another
 clock, the added clock gates with the buffer that eco_swfence.tcl gives each,
-and the clock buffers that it gives a register left alone on its net. The
+the clock buffers that it gives a register left alone on its net, and the
+registers swapped for another cell that legalization moved, found in the
+start and final DEF, so it runs after the layout. The
 goals allow repair a quarter more cells than the patch adds, and twice its
 touched nets for the nets that repair and the router's retries add.
 """
@@ -16,7 +18,22 @@ import sys
 from pathlib import Path
 
 
-def except_names(summary, listing):
+def placements(path, names):
+    """Each named component's placement in a DEF, names compared without escapes."""
+    wanted = {name.replace("\\", "") for name in names}
+    found = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED) (\( -?\d+ -?\d+ \) \w+)", line)
+            if match and match.group(1).replace("\\", "") in wanted:
+                found[match.group(1).replace("\\", "")] = match.group(2)
+    missing = wanted - set(found)
+    if missing:
+        sys.exit(f"frozen_table: {path} does not place {sorted(missing)[:3]}")
+    return found
+
+
+def except_names(summary, listing, moved):
     sections = listing.split("## cells removed")
     if len(sections) != 2:
         sys.exit("frozen_table: the listing has no section '## cells removed'")
@@ -26,7 +43,7 @@ def except_names(summary, listing):
     gates = summary["clock_gates_added"]
     names = removed + summary["registers_added"] + summary["registers_moved_to_another_clock"] + gates
     names += [gate + "_buffer" for gate in gates]
-    names += summary["registers_swapped"] + summary["clock_buffers_added"]
+    names += moved + summary["clock_buffers_added"]
     return [name.replace("\\", "") for name in names]
 
 
@@ -48,13 +65,20 @@ def main():
     parser.add_argument("--summary", required=True, help="eco_patch.json")
     parser.add_argument("--listing", required=True, help="eco_patch.txt")
     parser.add_argument("--config", required=True, help="sign-off configuration to update in place")
+    parser.add_argument("--start-def", required=True, help="the database that the ECO starts from, as DEF")
+    parser.add_argument("--final-def", required=True, help="the ECO's final database, as DEF")
     options = parser.parse_args()
 
     summary = json.loads(Path(options.summary).read_text())
     listing = Path(options.listing).read_text()
     config = Path(options.config).read_text()
 
-    names = except_names(summary, listing)
+    # a swapped register keeps its name, so it is a change only where legalization moved it
+    swapped = summary["registers_swapped"]
+    start = placements(options.start_def, swapped)
+    final = placements(options.final_def, swapped)
+    moved = sorted(name for name in start if start[name] != final[name])
+    names = except_names(summary, listing, moved)
     config, count = re.subn(r"^except = \[\n.*?^\]", lambda match: toml_list(names), config, flags=re.M | re.S)
     if count != 1:
         sys.exit(f"frozen_table: {options.config} has {count} except lists, expected 1")
