@@ -255,8 +255,8 @@ scan chain 15                             ``clk_reg``  1,500 ps                 
 ========================================  ===========  ================================  =========
 
 The resets, ``scan_en`` and the scan pins get 30% of their clock's period in ``func``, and in ``shift`` every port
-gets 30% of the 10 ns period. A reset input reaches only reset synchronizers, at their data and set pins, and
-through the set pins the registers of the clock that each synchronizer resets. It is timed to them by a bound of one
+gets 30% of the 10 ns period. A reset input reaches only the set pins of the reset synchronizers, and through
+them the registers of the clock that each synchronizer resets. It is timed to them by a bound of one
 period of the capture clock after its arrival at the pin.
 
 Every input, clock pins included, is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. The Liberty

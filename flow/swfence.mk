@@ -19,7 +19,7 @@ SWFENCE_HANDOFF ?= $(FCA_ROOT)/build/handoff-swfence
 SWFENCE_RUN     ?= swfence-$(shell git -C $(FCA_ROOT) rev-parse --short=7 HEAD 2>/dev/null || echo unknown)
 
 .PHONY: swfence-source swfence-synth swfence-eco swfence-timing swfence-timing-run swfence-handoff swfence-function \
-  swfence-checks swfence-run swfence-frozen swfence-signoff swfence-image
+  swfence-sdc swfence-checks swfence-run swfence-frozen swfence-signoff swfence-image
 
 swfence-source:
 	rm -rf $(SWFENCE_SOURCE) && mkdir -p $(SWFENCE_SOURCE)
@@ -78,6 +78,12 @@ swfence-timing-run:
 swfence-handoff: swfence-timing
 	FCA_DESIGN=$(SWFENCE_DESIGN) $(MAKE) --no-print-directory -f $(FCA_ROOT)/flow/flow.mk \
 	  FCA_SDC_FILE=$(FCA_ROOT)/eco/swfence/sdc/func.sdc flow-handoff-run flow-handoff-check HANDOFF_VARIANT=swfence HANDOFF=$(SWFENCE_HANDOFF) HANDOFF_RUN=$(SWFENCE_RUN)
+
+# Release 1.1's func.sdc is release 1.0's with the reset synchronizers' set
+# pins in place of their data pins; this writes it, to be committed
+swfence-sdc:
+	cd $(FCA_ROOT) && $(PYTHON_EXE) flow/scripts/swfence_sdc.py --release flow/sdc/func.sdc \
+	  --sets eco/swfence/sdc/reset_sets.sdc --out eco/swfence/sdc/func.sdc
 
 # Function checks of the patched copy. The mutants check's model misses the
 # reset pin at two asynchronous set pins (signoff/pending), so the same check
