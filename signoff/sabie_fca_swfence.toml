@@ -187,7 +187,7 @@ reason = "gates of the old cones that drive nothing after the patch are removed;
 # that it removes, and twice the nets that it touches
 [[goal]]
 figure = "cells_moved"
-max = 0
+max = 2
 
 [[goal]]
 figure = "cells_added"

@@ -2,12 +2,12 @@
 """Write the ECO's [frozen] except list and its goals into a sign-off configuration.
 
 The names come from eco_patch.py's summary and listing: the gates that the patch
-removes, the registers that it adds, swaps for another cell or moves to another
-clock, the added clock gates with the buffer that eco_swfence.tcl gives each,
-the clock buffers that it gives a register left alone on its net, and the
-registers swapped for another cell that legalization moved, found in the
-start and final DEF, so it runs after the layout. The
-goals allow repair a quarter more cells than the patch adds, and twice its
+removes, the registers that it adds or moves to another clock, the added clock
+gates with the buffer that eco_swfence.tcl gives each, the clock buffers that it
+gives a register left alone on its net, and the registers swapped for a wider
+cell that legalization moved, found in the start and final DEF, so it runs after
+the layout. Those swapped registers are the only cells that the goals let move.
+The goals allow repair a quarter more cells than the patch adds, and twice its
 touched nets for the nets that repair and the router's retries add.
 """
 import argparse
@@ -85,7 +85,7 @@ def main():
 
     buffers = len(summary["clock_gates_added"]) + len(summary["clock_buffers_added"])
     goals = {
-        "cells_moved": 0,
+        "cells_moved": len(moved),
         "cells_added": math.floor(1.25 * (summary["cells_added"] + buffers)),
         "cells_removed": summary["cells_removed"],
         "nets_rerouted": 2 * summary["nets_touched"],
