@@ -390,6 +390,15 @@ The sign-off mutant check flips or ties one bit of the RTL at a time and needs a
 changes that survived an earlier version of the bench and the check that now catches each, found by repeating the
 mutant's runs with the new bench. The changes are named as the mutant report gives them.
 
+For release 1.1 the check cannot start. In its model of the RTL, a flop drawn for a lost-reset mutant whose pin is
+an asynchronous set is set through a net that also carries the mutant's select, and under Verilator 5.046 that net
+does not follow ``rst_sys_n`` when the bench drives it. The flop is then set only on a clock edge, and short
+``rst_sys_n`` pulses in the reset_fab run fail with no mutant on. ``signoff/sabie_fca_swfence_keep.toml`` runs the
+same check with ``fca_reset_sync`` and ``fca_reset_bridge_sync`` simulated as written, so that their mutants are
+not drawn. It catches 28 of 30 and 20 of 20 control mutants (run ``swfence-5``), with the two survivors below.
+Holding address bit 7 of the register front end at 0 after the first ``clk_reg`` edge of an access is caught by the
+regs run's 2.5 ns phase on soft registers, and by no sequence at the specified 5 ns.
+
 .. list-table::
    :header-rows: 1
    :widths: 42 38 20

@@ -20,16 +20,16 @@ sabie_fca_swfence,bench_hit_beats_per_kcycle,1000
 sabie_fca_swfence,bench_snoop_cycles,7
 sabie_fca_swfence,bench_window_end_ns,18928
 sabie_fca_swfence,bench_window_start_ns,333
-sabie_fca_swfence,cell_area_um2,16167.9
+sabie_fca_swfence,cell_area_um2,16342.6
 sabie_fca_swfence,core_area_um2,50625.4
 sabie_fca_swfence,die_area_um2,51610.4
-sabie_fca_swfence,excepted_endpoints,4020
-sabie_fca_swfence,exceptions,10
-sabie_fca_swfence,hold_slack_ns,0.002
-sabie_fca_swfence,max_delays_ns,63.7924
+sabie_fca_swfence,excepted_endpoints,4056
+sabie_fca_swfence,exceptions,12
+sabie_fca_swfence,hold_slack_ns,0.001573
+sabie_fca_swfence,max_delays_ns,76.0194
 sabie_fca_swfence,period_ns,1
-sabie_fca_swfence,power_mw,99.425
-sabie_fca_swfence,setup_slack_ns,0.005122
-sabie_fca_swfence,synth_cells,90538
-sabie_fca_swfence,timed_endpoints,126508
-sabie_fca_swfence,wire_length_um,792190
+sabie_fca_swfence,power_mw,99.4984
+sabie_fca_swfence,setup_slack_ns,0.006149
+sabie_fca_swfence,synth_cells,90937
+sabie_fca_swfence,timed_endpoints,127070
+sabie_fca_swfence,wire_length_um,815145

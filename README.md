@@ -15,70 +15,77 @@ The tile is implemented flat in ASAP7 as one level, `sabie_fca`, with ten SRAM m
 
 ## Release 1.1, in progress
 
-Revision 2 adds a software fence (FENCE bit 1, ERROR cause 7), reads ID 0x5FCA0002, and corrects eight cases
+Revision 2 adds a software fence (FENCE bit 1, ERROR cause 7), reads ID 0x5FCA0002, and corrects nine cases
 that release 1.0 does not meet (*Sabie-FCA interface specification*, section "Revisions"): a request in the TLB
 stage follows the fence and the port enable at hand-on, and one CTRL write changes its port enable and TLB enable
 for the same hand-on, an error response waits for its port's earlier misses, the lowest of two TLB entries with
 one VPN translates, an INV during a load's DATA_S fill leaves one invalidation after the data, no wait for room on
 the down channel times out, the reply FIFO keeps replies that come in consecutive `clk_fab` cycles (4 entries and a
-head register), and a soft access is not sent in the first cycle of a register front-end reset. It is built as a
-functional ECO, `swfence`, on release 1.0's final database: release 1.0's RTL, bench and scripts stay as they are
-and `make signoff` still rebuilds release 1.0, while `eco/swfence/` holds the RTL and bench patches that make
-applies to a copy in `build/swfence/src/`. `flow/scripts/eco_patch.py` finds the changed logic by comparing the two
-syntheses cone by cone and proves the patched cones with yosys-abc; `flow/scripts/eco_swfence.tcl` places the patch
-in free sites with every other cell held, hangs added registers and clock gates on the existing tree, repairs the
-touched paths and routes only the touched nets; `flow/scripts/eco_swfence_vt.tcl` then swaps cells on the worst
-setup paths to their SLVT twins on the routed database, with no cell moved and no wire changed. Its own sign-off
-configuration is `signoff/sabie_fca_swfence.toml`, with the same locked limits, a `[frozen]` table that starts from
-release 1.0's final database and the ECO's own targets as goals, both written by `make swfence-frozen` from the
-patch's listing.
+head register), a soft access is not sent in the first cycle of a register front-end reset, and each reset pin
+sets its synchronizers directly, so that a reset of the minimum two cycles clears the fabric pin registers and
+`fabN_req_ready` before it ends. The twelve synchronizer flops have no scan twin and leave the scan chains.
+
+Release 1.1 is built as a functional ECO, `swfence`, on release 1.0's final database: release 1.0's RTL, bench and
+scripts stay as they are and `make signoff` still rebuilds release 1.0, while `eco/swfence/` holds the RTL and bench
+patches that make applies to a copy in `build/swfence/src/`, and release 1.1's SDC (`eco/swfence/sdc/`, whose
+`func.sdc` is written by `make swfence-sdc`). `flow/scripts/eco_patch.py` finds the changed logic by comparing the
+two syntheses cone by cone, swaps in place a register whose new cell has an asynchronous set, and proves the patched
+cones with yosys-abc; `flow/scripts/eco_swfence.tcl` places the patch in free sites with every other cell held,
+hangs added registers and clock gates on the existing tree, takes swapped flops out of their scan chains, repairs
+the touched paths and routes only the touched nets; `flow/scripts/eco_swfence_vt.tcl` then gives the launching flop
+of any path under the hold floor its RVT twin and swaps cells on the worst setup paths to their SLVT twins on the
+routed database, with no cell moved and no wire changed. Its own sign-off configuration is
+`signoff/sabie_fca_swfence.toml`, with the same locked limits, a `[frozen]` table that starts from release 1.0's
+final database and the ECO's own targets as goals, both written by `make swfence-frozen` from the patch's listing
+and the two databases.
+
+The figures below come from run `swfence-5` (`runs/2026-12-25-swfence-5.rst`): the ECO at the scripts of commit
+d89923e and its timing stage with the SDC of commit 9201808, signed off at commit d4be8c5.
 
 Closed for release 1.1:
 
-* the RTL and bench patches. `signoff run signoff/sabie_fca_swfence.toml --only lock,design,bench,coverage,mutants`
-  passes on the patched copy at commit 2b2a823 (12 runs, coverage, mutants with two survivors as in release 1.0),
-  and CI runs these checks too. Each correction has a bench sequence that fails without it, or without part of it
-  (Sabie-FCA verification, the table after the runs; runs `swfence-3` and `swfence-4`).
-* independent reviews of the software fence (Sabie-FCA design review, section "Revision 2") and of the later
+* the RTL and bench patches. `make swfence-function` passes lock, design, bench (12 runs, 17 items) and coverage on
+  the patched copy at commit a89f3a3, and CI runs it. Each correction has a bench sequence that fails without it,
+  or without part of it (*Sabie-FCA verification*, the table after the runs; runs `swfence-3` to `swfence-5`).
+* independent reviews of the software fence (*Sabie-FCA design review*, section "Revision 2") and of the later
   corrections (run `swfence-4`). Their probes became bench sequences, and what they found and was not mended is
-  listed in the design review and in Sabie-FCA verification, section "Limits of the bench".
-* the patch of run `swfence-4` (`runs/2026-12-25-swfence-4.rst`) on release 1.0's database: 146 changed cone roots,
-  116 registers and 4 clock gates added, 2 registers moved to another clock, 2,592 cells added and 811 removed, with
-  all 266 patched roots proved equal to the patched RTL's synthesis.
-
-The layout of this patch is routed, and part of `signoff` has run on it. Run `swfence-4` (scripts of commit 919e213)
-placed the patch with no base cell moved, repaired it on release 1.0's extraction for untouched nets and placement
-estimates for the rest, routed the 5,401 touched nets clean on the second start (0 router markers) and swapped 32
-cells to their SLVT twins on the routed database. `signoff run signoff/sabie_fca_swfence.toml --only
-frozen,goals,slack,corners,parasitics,clocks,electrical,routing,antenna,placement,equiv,crossings,structure` on that
-database passed frozen, slack (func setup +6.0 ps at the slow corner, hold +1.9 ps at the fast corner), corners,
-parasitics, crossings, placement, structure and routing, failed electrical on two slew pins and clocks on one
-clock pin, and left equiv open (below). `make swfence-checks` passed on it: the own checks' summary with 50 items and no miss (SLVT share 5.6%,
-gated flops 96.7%, macro enables, the four-state check with 0 of 17 outputs unknown, all 16 scan chains flushed,
-power ratios), and `scripts/equiv_points.py` with the 16 parity bits proved, while its run against release 1.0's
-synthesis fails as it must.
-Run `swfence-2` (`runs/2026-12-24-swfence-2.rst`, commit 2cf5902) signed off an earlier patch, with the software
-fence and two corrections alone, to SIGNOFF OPEN; its figures do not describe this patch.
+  listed in the design review and in *Sabie-FCA verification*, section "Limits of the bench".
+* the patch on release 1.0's database: 150 changed cone roots, 116 registers and 4 clock gates added, 12 registers
+  swapped for a cell with asynchronous set, 2 registers moved to another clock, 2,712 cells added and 797 removed,
+  with all 294 patched roots proved equal to the patched RTL's synthesis.
+* the layout: no base cell moved but two swapped flops that legalization shifted by a site or a row, 5,588 touched
+  nets routed clean on the first start, 5 flops to RVT for hold and 19 cells to SLVT for setup on the routed database.
+* `signoff run signoff/sabie_fca_swfence.toml --record -j 10` on that layout ended **SIGNOFF OPEN**: 27 checks
+  passed, among them frozen, goals, slack (func setup +6.1 ps at the slow corner, hold +1.6 ps at the fast
+  corner), clocks (53.7 ps of clock slew at the typical corner, port registers within 28.5 ps), electrical (worst
+  slew 300.2 ps at the slow corner, every port buffered), crossings, structure, gatesim, rtl, size, power, ir (VDD
+  1.33%), drc and lvs, and mutants and equiv are open on their `tool:` rows (below). `runs/signoff.csv` holds its
+  figures.
+* `make swfence-checks` on that layout: 50 items and no miss, among them the four-state check (0 of 17 control
+  outputs unknown after each reset), all 16 scan chains flushed, SLVT share 5.7%, gated flops 96.7%, idle and
+  partial-load power at 13.2% and 57.8% of full load, and `scripts/equiv_points.py` with the 16 parity bits proved,
+  while its run against release 1.0's synthesis fails as it must.
+* the hand-off views in `build/handoff-swfence/`, written from that layout as run `swfence-5` and read back: 52
+  items, none failing.
 
 Open, so release 1.1 is not signed off:
 
-* electrical: two pins of the patch's cells (`eco_swfence_cell_1566/B2`, `eco_swfence_cell_1471/A1`) reach 320.2
-  and 320.0 ps of slew at the slow corner against the limit of 320 ps. The timing stage swaps cells for setup only;
-  it should also take the SLVT twin of such a pin's driver.
-* clocks: `u_port0.u_tlb.s1_error`, an added register, sees 84.2 ps of clock slew at the typical corner against
-  60 ps. It was hung on the clock net of the nearest register of its clock in the synthesized netlist,
-  `xreq_error`, which the patch then moves to another clock, so it hangs alone 51.3 um from a gate output that has
-  no buffer. Added registers should take their clock net after the moves.
-* the rest of `signoff` on this layout (gatesim, size, rtl, macros, grid, power, ir, drc, lvs, sdc, constrained,
-  exceptions, rebuilt, levels, faults, record), the hand-off views and a whole `signoff run` with `--record` have
-  not run. goals passed for the ECO's own targets and could not judge the two bench figures, since the bench was left out.
-* equiv: `signoff/pending` holds a `tool:` row for the request FIFOs' 16 parity bits. `signoff` 1.6d, tried again
-  on this layout, still leaves them undecided, and `scripts/equiv_points.py` stands in (`make swfence-checks`). So
-  `signoff run signoff/sabie_fca_swfence.toml --release` cannot pass.
+* equiv: `signoff/pending` holds a `tool:` row for the request FIFOs' 16 parity bits. `signoff` 1.6d leaves them
+  undecided on this layout too, and `scripts/equiv_points.py` stands in (`make swfence-checks`).
+* mutants: `signoff/pending` holds a `tool:` row. In the model that `signoff` builds from the RTL, the two flops
+  drawn for lost-reset mutants (`u_resets.u_sys.reset`, `u_resets.u_sys_reg.u_target_sync.q`) are set through a net
+  `rst_sys_n | select` that Verilator 5.046 never updates when the bench drives `rst_sys_n`, so with no mutant on
+  four short `rst_sys_n` trials of reset_fab fail where the RTL passes. `signoff/sabie_fca_swfence_keep.toml`, the
+  same check with the reset synchronizers simulated as written, stands in and passes (28 of 30, 20 of 20), in
+  `make swfence-function` and CI.
+* so `signoff run signoff/sabie_fca_swfence.toml --release` cannot pass.
 * one clean rebuild of both releases from a fresh clone has not been run.
 * the router stops on pins of untouched nets without access points (DRT-1231). The pins met so far are listed in
-  `eco/swfence/access_pins.txt` and routed again from the first start, and the recipe routes any new one again; run
-  `swfence-4` met a fifth (`u_port1.u_pipe.twb_row[82]`), which is not in the list yet. The cause is not known.
+  `eco/swfence/access_pins.txt` and routed again from the first start, and the recipe routes any new one again.
+  Run `swfence-5`'s layout met none, but the first layout of its patch met `u_port1.u_fifos.hold_addr[38]`. The
+  cause is not known.
+* after a `rst_sys_n` of 2 ns, a request or push that the fabric makes in the `clk_fab` cycle in which the pin fell
+  is dropped. The specification counts that cycle as before the reset (section "Resets").
 
 ## Release 1.0
 
@@ -191,9 +198,11 @@ for the protocol models. `build/` holds everything generated.
 | `make flow-eco` | setup and hold repair on the routed database, written as the `eco` variant that sign-off reads |
 | `make handoff` | GDS, abstract LEF, netlists with and without physical cells, SPEF, SDC per mode, Liberty models at the slow, fast and typical corners, power of the bench's three runs by group and a manifest in `build/handoff/`, then their readback (`make fault-handoff-check` shows the readback failing on an edited arc) |
 | `make signoff` | everything from the RTL to the hand-off views, then the own checks beside `signoff run` on every check in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `make swfence-function` | the function checks of the ECO's patched copy (`signoff/sabie_fca_swfence.toml`) |
+| `make swfence-function` | the function checks of the ECO's patched copy (`signoff/sabie_fca_swfence.toml`), then the mutants check of `signoff/sabie_fca_swfence_keep.toml` that stands in for its own |
+| `make swfence-sdc` | writes release 1.1's `eco/swfence/sdc/func.sdc` from release 1.0's and `eco/swfence/sdc/reset_sets.sdc` |
+| `make swfence-frozen` | writes the `[frozen]` except list and goals of `signoff/sabie_fca_swfence.toml` from the patch and both layouts |
 | `make swfence-eco` | release 1.0's database, then the ECO: patch, placement, repair and routing of the touched nets (the `swfence` variant's `eco_routed.odb`) |
-| `make swfence-timing` | the ECO's timing stage on the routed database: SLVT twins on the worst setup paths with no cell moved and no wire changed, then the final report and GDS |
+| `make swfence-timing` | the ECO's timing stage on the routed database: RVT twins for launching flops under the hold floor and SLVT twins on the worst setup paths, with no cell moved and no wire changed, then the final report and GDS |
 | `make swfence-signoff` | `make signoff`, then the ECO's hand-off views in `build/handoff-swfence/`, its own checks and `signoff run signoff/sabie_fca_swfence.toml` (`SWFENCE_RUN` names the run in the manifest) |
 | `make flow-route-image` | the routed database drawn with the router's markers (`ROUTE_IMAGE=eco` for the ECO's database) |
 | `make flow-ir` | static IR estimate of the grid at the floorplan |
