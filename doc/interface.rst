@@ -29,8 +29,8 @@ Clock         Period                                  Serves
 
 Every mesh and fabric input is registered at the pin, and every output comes from a register. An output pin register
 loads only when a message is sent, and in a cycle with ``*_valid`` low the other outputs still show the previous
-message. A reset that reaches these outputs sets them to 0 by the second edge of their own clock after its pin falls,
-and they stay 0 until the first message after the reset. This holds for ``rst_sys_n`` in all three domains. Each
+message. A reset that reaches these outputs sets them to 0 at the first edge of their own clock after its pin falls,
+so that the second edge samples 0, and they stay 0 until the first message after the reset. This holds for ``rst_sys_n`` in all three domains. Each
 domain's reset is asserted as soon as its pin falls and released two edges of its own clock after the pin rises, so a
 reset of the minimum two cycles has cleared the pin registers and ``fabN_req_ready`` before it ends.
 

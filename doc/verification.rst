@@ -390,14 +390,16 @@ The sign-off mutant check flips or ties one bit of the RTL at a time and needs a
 changes that survived an earlier version of the bench and the check that now catches each, found by repeating the
 mutant's runs with the new bench. The changes are named as the mutant report gives them.
 
-For release 1.1 the check cannot start. In its model of the RTL, a flop drawn for a lost-reset mutant whose pin is
-an asynchronous set is set through a net that also carries the mutant's select, and under Verilator 5.046 that net
-does not follow ``rst_sys_n`` when the bench drives it. The flop is then set only on a clock edge, and short
-``rst_sys_n`` pulses in the reset_fab run fail with no mutant on. ``signoff/sabie_fca_swfence_keep.toml`` runs the
-same check with ``fca_reset_sync`` and ``fca_reset_bridge_sync`` simulated as written, so that their mutants are
-not drawn. It catches 28 of 30 and 20 of 20 control mutants (run ``swfence-5``), with the two survivors below.
-Holding address bit 7 of the register front end at 0 after the first ``clk_reg`` edge of an access is caught by the
-regs run's 2.5 ns phase on soft registers, and by no sequence at the specified 5 ns.
+For release 1.1 the check also draws lost-reset mutants on the synchronizer flops that the reset pins set, and its
+model sets each such flop through a net computed from the pin. The bench's top module drives the tile's reset pins
+from edge-triggered processes that follow the interface, since under Verilator 5.046 that model misses short
+``rst_sys_n`` pulses written straight through the interface. The check catches 28 of 30 and 20 of 20 control
+mutants in the whole sign-off of run ``swfence-6``, with the two survivors below. Leaving the second flop of the
+``clk_sys`` reset synchronizer without its set, so that the ``clk_sys`` logic enters reset one edge late, is caught
+by the mesh monitors, which check that the tile's mesh pins read 0 at the second ``clk_sys`` edge after
+``rst_sys_n`` falls between two edges (fence, reset_fab and reset_sys runs). Holding address bit 7 of the register
+front end at 0 after the first ``clk_reg`` edge of an access is caught by the regs run's 2.5 ns phase on soft
+registers, and by no sequence at the specified 5 ns.
 
 .. list-table::
    :header-rows: 1

@@ -85,12 +85,9 @@ swfence-sdc:
 	cd $(FCA_ROOT) && $(PYTHON_EXE) flow/scripts/swfence_sdc.py --release flow/sdc/func.sdc \
 	  --sets eco/swfence/sdc/reset_sets.sdc --out eco/swfence/sdc/func.sdc
 
-# Function checks of the patched copy. The mutants check's model misses the
-# reset pin at two asynchronous set pins (signoff/pending), so the same check
-# with the reset synchronizers simulated as written stands in.
+# Function checks of the patched copy
 swfence-function: swfence-source
 	signoff run $(SWFENCE_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/swfence-function
-	signoff run signoff/sabie_fca_swfence_keep.toml --only mutants --out build/signoff/swfence-mutants-keep
 
 # The project's own checks on the ECO's layout, in folders of their own
 SWFENCE_CHECKS_ENV = FCA_DESIGN=$(SWFENCE_DESIGN) FCA_VARIANT=swfence FCA_SYNTH_VARIANT=swfence \
