@@ -43,7 +43,7 @@ swfence-eco: flow-eco swfence-synth
 	$(STAGE) --name swfence_eco --after $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/swfence_synth.sha \
 	  --inputs $(FLOW_BACKEND) flow/swfence_eco.mk flow/scripts/eco_netlist.tcl flow/scripts/eco_patch.py \
 	  flow/scripts/eco_swfence.tcl flow/scripts/eco_swfence_route.tcl flow/scripts/eco_guides.tcl \
-	  eco/swfence/access_pins.txt $(SWFENCE_SDC) \
+	  eco/swfence/access_pins.txt eco/swfence/rebuild_roots.txt $(SWFENCE_SDC) \
 	  --outputs $(SWFENCE_RESULTS)/eco_routed.odb -- \
 	  $(MAKE) --no-print-directory -f $(FCA_ROOT)/Makefile swfence-eco-run
 
@@ -92,15 +92,9 @@ swfence-function: swfence-source
 # The project's own checks on the ECO's layout, in folders of their own
 SWFENCE_CHECKS_ENV = FCA_DESIGN=$(SWFENCE_DESIGN) FCA_VARIANT=swfence FCA_SYNTH_VARIANT=swfence \
   FCA_CHECKS_BUILD=checks-swfence FCA_FOUR_STATE_NETLIST=$(SWFENCE_RESULTS)/6_final.odb
-# signoff's equiv leaves the request FIFOs' parity bits undecided on this
-# layout (signoff/pending); equiv_points.py proves them in its place, and is
-# seen to fail against release 1.0's synthesis
-SWFENCE_EQUIV_POINTS = u_port[01]\.u_fifos\.u_req_fifo\.entry\[\d+\]\[0\]
 swfence-checks:
 	$(SWFENCE_CHECKS_ENV) $(MAKE) --no-print-directory checks CHECK_RESULTS=$(FCA_ROOT)/build/checks-swfence/results \
-	  CHECK_TARGETS="$(CHECK_TARGETS) check-equiv-points" EQUIV_POINTS='$(SWFENCE_EQUIV_POINTS)' \
-	  CHECKS_SUMMARY_ARGS="--results build/checks-swfence/results --extra equiv_points"
-	$(SWFENCE_CHECKS_ENV) $(MAKE) --no-print-directory fault-equiv-points
+	  CHECKS_SUMMARY_ARGS="--results build/checks-swfence/results"
 
 swfence-run:
 	signoff run $(SWFENCE_CONFIG) $(SIGNOFF_ARGS)

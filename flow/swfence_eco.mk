@@ -18,7 +18,7 @@ NETLIST_TSV = FCA_NETLIST_DB=$(1) FCA_NETLIST_OUT=$(2) $(ORFS) FLOW_VARIANT=swfe
 # The patch takes about 20 minutes, so its result is kept with a digest of its
 # inputs and used again while they stay the same
 SWFENCE_PATCH_INPUTS = $(SWFENCE_WORK)/release.tsv $(SWFENCE_WORK)/swfence.tsv $(SWFENCE_WORK)/database.tsv \
-  $(FCA_ROOT)/flow/scripts/eco_patch.py $(SWFENCE_LIBERTY)
+  $(FCA_ROOT)/flow/scripts/eco_patch.py $(FCA_ROOT)/eco/swfence/rebuild_roots.txt $(SWFENCE_LIBERTY)
 swfence-eco-run:
 	rm -rf $(SWFENCE_WORK) && mkdir -p $(SWFENCE_WORK)
 	rm -f $(SWFENCE_RESULTS)/[2-6]_* $(SWFENCE_RESULTS)/eco_edits* $(SWFENCE_RESULTS)/eco_routed* \
@@ -32,6 +32,7 @@ swfence-eco-run:
 	else rm -f $(SWFENCE_RESULTS)/eco_patch.*; \
 	  $(PYTHON_EXE) $(FCA_ROOT)/flow/scripts/eco_patch.py --old $(SWFENCE_WORK)/release.tsv \
 	    --new $(SWFENCE_WORK)/swfence.tsv --database $(SWFENCE_WORK)/database.tsv --liberty $(SWFENCE_LIBERTY) \
+	    --rebuild $(FCA_ROOT)/eco/swfence/rebuild_roots.txt \
 	    --edits $(SWFENCE_RESULTS)/eco_patch.tcl --listing $(SWFENCE_RESULTS)/eco_patch.txt \
 	    --summary $(SWFENCE_RESULTS)/eco_patch.json && \
 	  cp $(SWFENCE_WORK)/patch.digest $(SWFENCE_RESULTS)/eco_patch.digest; fi

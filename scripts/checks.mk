@@ -39,8 +39,10 @@ check-scan-flush:
 check-power-ratio:
 	$(call check_output,power_ratio.py,power_ratio)
 
-# Stand-in for signoff's equiv on registers that it leaves undecided, run
-# where signoff/pending lists them (EQUIV_POINTS, a regular expression)
+# Stand-in for signoff's equiv on registers that it leaves undecided, for a
+# layout whose signoff/pending lists them (EQUIV_POINTS, a regular
+# expression). No make target runs it now: release 1.1's layout since run
+# swfence-6 passes signoff's equiv
 EQUIV_POINTS ?=
 check-equiv-points:
 	$(call check_output,equiv_points.py --registers '$(EQUIV_POINTS)',equiv_points)

@@ -533,6 +533,8 @@ def main():
     parser.add_argument("--edits", required=True, help="Tcl of the database edits")
     parser.add_argument("--listing", required=True, help="cells added and removed, and the changed roots")
     parser.add_argument("--summary", required=True, help="counts as JSON")
+    parser.add_argument("--rebuild", help="file of register name patterns (* as wildcard, # comments): roots of "
+                        "those registers that are equal in function take the new synthesis's cone whole")
     parser.add_argument("--reuse-by-signature", type=int, default=1,
                         help="also reuse database nets whose simulated signature matches, if the proof holds")
     options = parser.parse_args()
@@ -628,6 +630,24 @@ def main():
           f"{len(undecided)} others differ in structure and yosys-abc finds {len(found)} of them changed")
     if not changed:
         fail("no root changed")
+
+    # roots that keep their function but whose new cone is built in another order, which a later proof between
+    # the database and the new synthesis may not settle: the new cone is copied whole, down to nets of the same
+    # structure, and the database's old cone goes where nothing else reads it
+    rebuilt = []
+    if options.rebuild:
+        patterns = [line.split("#", 1)[0].strip() for line in Path(options.rebuild).read_text().splitlines()]
+        patterns = [pattern for pattern in patterns if pattern]
+        if not patterns:
+            fail(f"{options.rebuild} names no register")
+        for pattern in patterns:
+            expression = re.compile(re.escape(pattern).replace(r"\*", ".*"))
+            matched = [key for key in old_roots if key[1] != "port" and expression.fullmatch(key[1])]
+            if not matched:
+                fail(f"rebuild pattern {pattern} matches no root")
+            rebuilt += [key for key in matched if key not in changed and key not in rebuilt]
+        changed = sorted(changed + rebuilt)
+        print(f"eco_patch: {len(rebuilt)} roots equal in function take the new synthesis's cone whole")
 
     # existing functions by hash: old synthesis nets that the database still has with the same signature
     available = {}
@@ -816,7 +836,7 @@ def main():
 
         extra_cells = []
         for key in changed:
-            output = rectify(key, unrectified)
+            output = rectify(key, unrectified) if key not in rebuilt else None
             if output is None:
                 map_net(new_roots[key])
                 output = mapped[new_roots[key]]
@@ -883,7 +903,18 @@ def main():
 
     # Nets reused by signature are proved one by one in a batch, and those that fail are copied instead
     by_signature_used = {}
+    # nets of the rebuilt roots' new cones are never replaced by a database net of equal signature
     blocked = set()
+    for key in rebuilt:
+        stack = [new_roots[key]]
+        while stack:
+            current = stack.pop()
+            if current in blocked:
+                continue
+            blocked.add(current)
+            source = new.driver.get(current)
+            if source is not None and source[0] != "port" and not new.is_cut(source[0]):
+                stack.extend(new.pins[source[0]][name] for name in new.input_pins(*source))
     # Nets reused by signature and rectified roots are proved in batches; what fails is copied whole instead
     unrectified = set()
     with tempfile.TemporaryDirectory() as work:
@@ -1043,6 +1074,7 @@ def main():
         "roots": len(old_roots),
         "changed_roots": [f"{key[1]}/{key[2]}" for key in changed],
         "roots_proved_by_abc": len(undecided) - len(found),
+        "roots_rebuilt": [f"{key[1]}/{key[2]}" for key in rebuilt],
         "registers_added": sorted(siblings),
         "clock_gates_added": sorted(gate_names.values()),
         "registers_moved_to_another_clock": sorted(moves),
