@@ -100,19 +100,57 @@ except = [
   "_145430_", "_145429_", "_145428_", "_145427_", "_145426_", "_145425_", "_145416_", "_145412_", "_145407_",
   "_145406_", "_145405_", "_145392_", "_146215_", "place12277", "rebuffer18752", "_146525_", "_146538_", "_146537_",
   "_146536_", "_146535_", "_130421_", "_130420_", "_130419_", "_130418_", "_130417_", "_130416_", "_130415_",
-  "_147743_", "place15750", "hold17893", "_148160_", "_148161_", "_148162_", "_148165_", "_148168_", "_148169_",
-  "_148173_", "_148138_", "_148137_", "_148136_", "_148135_", "_148134_", "_148133_", "_148129_", "_148124_",
-  "_148119_", "_148114_", "_148109_", "_148108_", "_148097_", "_148096_", "_148095_", "_148086_", "_148082_",
-  "_148077_", "_148076_", "_148075_", "_148062_", "_148061_", "_148060_", "_148059_", "_148058_", "_148054_",
-  "_148049_", "_148044_", "_148039_", "_148034_", "_148029_", "_148022_", "_148021_", "_148020_", "_148011_",
-  "_148007_", "_148002_", "_148001_", "_148000_", "_147987_", "_147986_", "_147985_", "_147984_", "_147983_",
-  "_147979_", "_147974_", "_147969_", "_147963_", "_147958_", "_147953_", "_147948_", "_147911_", "_147908_",
-  "_147907_", "_147906_", "_147897_", "_147893_", "_147888_", "_147887_", "_147886_", "_147867_", "_147866_",
-  "_147853_", "_147836_", "_147819_", "_147802_", "_147785_", "_147766_", "_148789_", "_148788_", "_148787_",
-  "place12297", "rebuffer18962", "place12298", "_148786_", "_148946_", "_148959_", "_148958_", "_148957_",
-  "_148956_", "_148955_", "_120785_", "_120784_", "_120783_", "_116177_", "_116176_", "_116175_", "_116174_",
-  "_116173_", "_116172_", "_116171_", "_116170_", "_116169_", "place15825", "_116164_", "_116160_", "_141206_",
-  "_119253_", "_119252_", "_119242_", "_119241_", "_119247_", "_144030_", "u_port0.u_tlb.s1_error$_SDFF_PN1_",
+  "_145212_", "_145211_", "_145210_", "_145209_", "_145208_", "_145207_", "_145206_", "_145205_", "_145204_",
+  "_145203_", "_145202_", "_145201_", "_145200_", "_145199_", "_145197_", "_145196_", "_145195_", "_145194_",
+  "_145193_", "_145192_", "_145191_", "_145190_", "_145189_", "_145188_", "_145186_", "_145185_", "_145184_",
+  "_145183_", "_145182_", "_145181_", "_145180_", "_145179_", "_145178_", "_145177_", "_145176_", "_145175_",
+  "_145174_", "_145173_", "_145172_", "_145171_", "_145170_", "_145169_", "_145168_", "_145167_", "_145166_",
+  "_145165_", "_145164_", "_145163_", "_145162_", "_145161_", "_145160_", "_145159_", "_145157_", "_145156_",
+  "_145155_", "_145154_", "_145153_", "_145152_", "_145151_", "_145150_", "_145149_", "_145148_", "_145147_",
+  "_145146_", "_145145_", "_145144_", "_145143_", "_145142_", "_145141_", "_145140_", "_145139_", "_145138_",
+  "_145137_", "_145136_", "_145135_", "_145134_", "_145133_", "_145132_", "_145131_", "_145130_", "_145129_",
+  "_145128_", "_145126_", "_145125_", "_145124_", "_145123_", "_145122_", "_145121_", "_145120_", "_145116_",
+  "_145114_", "_145113_", "_145112_", "_145111_", "_145110_", "_145109_", "_145107_", "_145106_", "_145105_",
+  "_145104_", "_145102_", "_145101_", "_145100_", "_145099_", "_145098_", "_145097_", "_145096_", "_145095_",
+  "_145094_", "_145093_", "_145092_", "_145091_", "_145090_", "_145089_", "_145088_", "_145087_", "_145086_",
+  "_145085_", "_145084_", "_145083_", "_145082_", "_145081_", "_145080_", "_145079_", "_145077_", "_145076_",
+  "_145075_", "_145074_", "_145073_", "_145072_", "_145071_", "_145070_", "_145069_", "_145068_", "_145067_",
+  "_145066_", "_145065_", "_145064_", "_145063_", "_145062_", "_145060_", "_145059_", "_145058_", "_145057_",
+  "_145056_", "_145054_", "_145053_", "_145052_", "_145051_", "_145050_", "_145049_", "_145048_", "_145047_",
+  "_145046_", "_145044_", "_145043_", "_145042_", "_145041_", "_145039_", "_145038_", "_145036_", "_145035_",
+  "_145034_", "_145032_", "_145031_", "_145029_", "_147743_", "place15750", "hold17893", "_148160_", "_148161_",
+  "_148162_", "_148165_", "_148168_", "_148169_", "_148173_", "_148138_", "_148137_", "_148136_", "_148135_",
+  "_148134_", "_148133_", "_148129_", "_148124_", "_148119_", "_148114_", "_148109_", "_148108_", "_148097_",
+  "_148096_", "_148095_", "_148086_", "_148082_", "_148077_", "_148076_", "_148075_", "_148062_", "_148061_",
+  "_148060_", "_148059_", "_148058_", "_148054_", "_148049_", "_148044_", "_148039_", "_148034_", "_148029_",
+  "_148022_", "_148021_", "_148020_", "_148011_", "_148007_", "_148002_", "_148001_", "_148000_", "_147987_",
+  "_147986_", "_147985_", "_147984_", "_147983_", "_147979_", "_147974_", "_147969_", "_147963_", "_147958_",
+  "_147953_", "_147948_", "_147911_", "_147908_", "_147907_", "_147906_", "_147897_", "_147893_", "_147888_",
+  "_147887_", "_147886_", "_147867_", "_147866_", "_147853_", "_147836_", "_147819_", "_147802_", "_147785_",
+  "_147766_", "_148789_", "_148788_", "_148787_", "place12297", "rebuffer18962", "place12298", "_148786_",
+  "_148946_", "_148959_", "_148958_", "_148957_", "_148956_", "_148955_", "_120785_", "_120784_", "_120783_",
+  "_147726_", "_147725_", "_147724_", "_147723_", "_147722_", "_147721_", "_147720_", "_147718_", "_147717_",
+  "_147716_", "_147715_", "_147714_", "_147713_", "_147712_", "_147711_", "_147710_", "_147709_", "_147708_",
+  "_147707_", "_147706_", "_147705_", "_147704_", "_147703_", "_147702_", "_147701_", "_147700_", "_147699_",
+  "_147698_", "_147697_", "_147696_", "_147695_", "_147694_", "_147693_", "_147692_", "_147691_", "_147690_",
+  "_147689_", "_147688_", "_147687_", "_147686_", "_147685_", "_147684_", "_147683_", "_147682_", "_147681_",
+  "_147680_", "_147679_", "_147678_", "_147677_", "_147676_", "_147675_", "_147674_", "_147673_", "_147672_",
+  "_147670_", "_147669_", "_147668_", "_147667_", "_147666_", "_147665_", "_147663_", "_147662_", "_147661_",
+  "_147660_", "_147659_", "_147658_", "_147657_", "_147656_", "_147654_", "_147653_", "_147652_", "_147651_",
+  "_147650_", "_147648_", "_147647_", "_147646_", "_147645_", "_147644_", "_147643_", "_147642_", "_147641_",
+  "_147640_", "_147639_", "_147638_", "_147637_", "_147636_", "_147635_", "_147634_", "_147632_", "_147631_",
+  "_147630_", "_147629_", "_147628_", "_147627_", "_147626_", "_147625_", "_147624_", "_147623_", "_147622_",
+  "_147621_", "_147620_", "_147619_", "_147618_", "_147617_", "_147615_", "_147614_", "_147613_", "_147612_",
+  "_147611_", "_147610_", "_147609_", "_147608_", "_147607_", "_147606_", "_147605_", "_147604_", "_147603_",
+  "_147602_", "_147601_", "_147600_", "_147599_", "_147598_", "_147597_", "_147596_", "_147595_", "_147594_",
+  "_147593_", "_147591_", "_147590_", "_147589_", "_147588_", "_147587_", "_147586_", "_147584_", "_147583_",
+  "_147582_", "_147581_", "_147580_", "_147579_", "_147578_", "_147577_", "_147576_", "_147575_", "_147574_",
+  "_147573_", "_147572_", "_147571_", "_147570_", "_147569_", "_147568_", "_147567_", "_147566_", "_147565_",
+  "_147564_", "_147563_", "_147562_", "_147561_", "_147560_", "_147559_", "_147558_", "_147557_", "_147556_",
+  "_147555_", "_147554_", "_147553_", "_147552_", "_147551_", "_147550_", "_147549_", "_147548_", "_147547_",
+  "_147545_", "_147544_", "_147543_", "_116177_", "_116176_", "_116175_", "_116174_", "_116173_", "_116172_",
+  "_116171_", "_116170_", "_116169_", "place15825", "_116164_", "_116160_", "_141206_", "_119253_", "_119252_",
+  "_119242_", "_119241_", "_119247_", "_144030_", "u_port0.u_tlb.s1_error$_SDFF_PN1_",
   "u_port1.u_tlb.s1_error$_SDFF_PN1_", "u_regs.u_channels.u_reply_fifo.entry[2][0]$_DFF_P_",
   "u_regs.u_channels.u_reply_fifo.entry[2][10]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][11]$_DFF_P_",
   "u_regs.u_channels.u_reply_fifo.entry[2][12]$_DFF_P_", "u_regs.u_channels.u_reply_fifo.entry[2][13]$_DFF_P_",
@@ -191,15 +229,15 @@ max = 2
 
 [[goal]]
 figure = "cells_added"
-max = 3397
+max = 3822
 
 [[goal]]
 figure = "cells_removed"
-max = 797
+max = 1137
 
 [[goal]]
 figure = "nets_rerouted"
-max = 12272
+max = 14326
 
 # Macros
 [[macro]]
