@@ -59,6 +59,9 @@ SWFENCE_VT_TARGET     ?= 4
 SWFENCE_VT_HOLD_FLOOR ?= 1.5
 SWFENCE_VT_HOLD_GUARD ?= 10
 SWFENCE_VT_MAX_SWAPS  ?= 300
+# The slew bar keeps 10 ps under sign-off's 320 ps at the slow corner; the
+# stage's figure and sign-off's agreed within 0.1 ps in run swfence-6
+SWFENCE_VT_SLEW_LIMIT ?= 310
 swfence-timing: swfence-eco
 	$(STAGE) --name swfence_timing --after $(FLOW_STAMPS)/swfence_eco.sha \
 	  --inputs $(FLOW_BACKEND) flow/swfence.mk flow/scripts/eco_swfence_vt.tcl flow/scripts/eco_extract.tcl $(SWFENCE_SDC) \
@@ -73,6 +76,7 @@ swfence-timing-run:
 	  FCA_VT_SPEF=$(SWFENCE_WORK)/eco_routed.spef FCA_VT_LISTING=$(SWFENCE_RESULTS)/eco_vt_swaps.txt \
 	  FCA_VT_SETUP_TARGET=$(SWFENCE_VT_TARGET) FCA_VT_HOLD_FLOOR=$(SWFENCE_VT_HOLD_FLOOR) \
 	  FCA_VT_HOLD_GUARD=$(SWFENCE_VT_HOLD_GUARD) FCA_VT_MAX_SWAPS=$(SWFENCE_VT_MAX_SWAPS) \
+	  FCA_VT_SLEW_LIMIT=$(SWFENCE_VT_SLEW_LIMIT) \
 	  $(SWFENCE_ORFS) FLOW_VARIANT=swfence run RUN_SCRIPT=$(FCA_ROOT)/flow/scripts/eco_swfence_vt.tcl RUN_LOG_NAME_STEM=eco_swfence_vt
 	$(ORFS) FLOW_VARIANT=swfence do-6_final.sdc do-6_report do-gds
 

@@ -8,7 +8,8 @@
 # slack on its path, leaves the worst hold slack at every loaded corner at
 # FCA_VT_HOLD_FLOOR (ps) or more, and leaves at least FCA_VT_HOLD_GUARD (ps)
 # of hold on the cell's own pins, a margin for the corner that is not loaded. The listing of swaps goes
-# to FCA_VT_LISTING; the stage fails if the target is not reached.
+# to FCA_VT_LISTING; the stage fails if the target is not reached. Last, the
+# driver of a net with a pin over FCA_VT_SLEW_LIMIT takes its SLVT twin.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(FCA_ECO_INPUT)
@@ -105,7 +106,7 @@ puts [format "eco_swfence_vt: start, setup %.2f ps, hold %.2f ps, target setup %
 
 set listing [open $::env(FCA_VT_LISTING) w]
 puts $listing "# eco_swfence_vt.tcl: threshold-voltage swaps on the routed swfence database, in order"
-puts $listing "# cell\told master\tnew master\tendpoint\tpath slack before (ps)\tafter (ps)\tworst hold after (ps)"
+puts $listing "# cell\told master\tnew master\tendpoint (for slew: the worst pin)\tpath slack before (ps) (for slew: the pin's slew)\tafter (ps)\tworst hold after (ps)"
 
 # Hold under the floor: the path's launching flop takes its slower twin
 # (SLVT to LVT, LVT to RVT), which keeps its footprint and pins, as long as
@@ -251,6 +252,79 @@ while {1} {
     break
   }
 }
+# Slew: the driver of a net with a pin over FCA_VT_SLEW_LIMIT (ps) at a
+# loaded corner takes its SLVT twin, under the same hold floor and guard. The
+# pins come from report_check_types, whose count must equal the count of
+# pins over the SDC's limit; the stage fails if a pin stays over the bar.
+proc slew_over {limit} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin bar slew slack]} {
+      incr count
+      if {$slew > $limit} {
+        lappend pins [list $pin $slew]
+      }
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "eco_swfence_vt.tcl: unparsed slew line: $line"
+    }
+  }
+  set expected [sta::max_slew_violation_count]
+  if {$count != $expected} {
+    error "eco_swfence_vt.tcl: $count slew violators read, $expected counted"
+  }
+  return $pins
+}
+set slew_limit $::env(FCA_VT_SLEW_LIMIT)
+set slew_done [dict create]
+foreach entry [slew_over $slew_limit] {
+  lassign $entry pin_name slew
+  regsub -all {([][])} $pin_name {\\\1} db_name
+  set iterm [$block findITerm $db_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco_swfence_vt.tcl: no net found for slew pin $pin_name"
+  }
+  set driver ""
+  foreach term [[$iterm getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq "" || [dict exists $slew_done [$driver getName]]} {
+    continue
+  }
+  dict set slew_done [$driver getName] 1
+  set twin [twin_of $driver]
+  if {$twin eq ""} {
+    puts [format "eco_swfence_vt: %s (%.2f ps) has a driver %s with no SLVT twin" $pin_name $slew [$driver getName]]
+    continue
+  }
+  set cell [get_cells -quiet [$driver getName]]
+  if {$cell eq ""} {
+    error "eco_swfence_vt.tcl: no timing cell for [$driver getName]"
+  }
+  set old [[$driver getMaster] getName]
+  replace_cell $cell [lindex [get_lib_cells */[lindex $twin 0]] 0]
+  set hold [hold_worst]
+  set own_hold [cell_hold $cell]
+  if {$hold >= $floor && $own_hold >= $guard} {
+    incr swaps
+    puts $listing [format "%s\t%s\t%s\t%s\t%.2f\t\t%.2f" [$driver getName] $old [lindex $twin 0] $pin_name $slew $hold]
+    puts [format "eco_swfence_vt: %s %s to %s for slew, %s at %.2f ps, hold %.2f ps" \
+      [$driver getName] $old [lindex $twin 0] $pin_name $slew $hold]
+  } else {
+    replace_cell $cell [lindex [get_lib_cells */$old] 0]
+    puts [format "eco_swfence_vt: %s stays %s for slew: hold %.2f ps, own hold %.2f ps" [$driver getName] $old \
+      $hold $own_hold]
+  }
+}
+set slew_left [slew_over $slew_limit]
+foreach entry $slew_left {
+  puts [format "eco_swfence_vt: %s slew %.2f ps over %.2f ps" {*}$entry $slew_limit]
+}
 close $listing
 
 set end_setup [setup_worst]
@@ -260,6 +334,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+if {[llength $slew_left] > 0} {
+  error "eco_swfence_vt.tcl: [llength $slew_left] pins over the slew bar of $slew_limit ps"
+}
 if {$end_setup < $target || $end_hold < $floor} {
   error [format "eco_swfence_vt.tcl: setup %.2f ps or hold %.2f ps misses its bar after %d swaps" $end_setup $end_hold $swaps]
 }
