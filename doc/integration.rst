@@ -10,9 +10,10 @@ This note covers two releases of the block. Release 1.0 is commit 6f38c04. Run `
 from an empty build folder with one ``make signoff``, which gave SIGNOFF PASS, and ``signoff --release`` then passed
 on its layout. The hand-off views of release 1.0 come from that run, and its layout is byte for byte that of the
 earlier run ``eco-guides``. Release 1.1 is revision 2 of the block, made by the functional ECO ``swfence`` on
-release 1.0's layout. It adds a software fence and corrects two cases of request handling (*Sabie-FCA interface
-specification*, section "Revisions"). Every figure below is that of release 1.0 and names the run that made it. The
-figures of release 1.1 are given in the README's section "Release 1.1" once its run is recorded.
+release 1.0's layout. It adds a software fence and corrects nine cases that release 1.0 does not meet
+(*Sabie-FCA interface specification*, section "Revisions"). Every figure below is that of release 1.0 and names the
+run that made it. The figures of release 1.1 are given in the README's section "Release 1.1" with the run that made
+them.
 
 
 Outline and orientation

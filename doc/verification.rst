@@ -59,7 +59,8 @@ every line that the tile still holds, so all the tile's data comes back and is c
 These rules are checked in every cycle, since a changed output counts in any cycle:
 
 - ``meshN_tx_*``, ``fabN_rsp_*`` and ``fabr_down_*`` hold their values while their valid is low, and are 0 while a
-  reset that reaches them is asserted (after 4 cycles for its synchronizer).
+  reset that reaches them is asserted (after 4 cycles for its synchronizer). In release 1.1's bench the mesh pins
+  must read 0 from the second ``clk_sys`` edge after ``rst_sys_n`` falls between two edges.
 - ``fabN_req_ready`` is low during such a reset and in the first 2 cycles after it.
 - No tx flit without a credit, rx credits never above 2 (VC1) and 8 (VC2), no pulse on ``meshN_rx_credit[0]``,
   every credit back once the run drains.
@@ -325,8 +326,8 @@ Limits of the bench
 - The snoop bound is measured only for snoops sent by a test to a port known to be quiet. Snoops sent for the other
   cache during traffic are checked for their answer and data, not for their latency.
 - The bench allows 4 cycles of the output's clock for an output to clear after a reset is asserted, where the
-  specification gives the second edge. The short-reset runs hold the tile to it only as far as nothing from before
-  a reset may come out after the pin rises.
+  specification gives the second edge. Release 1.1's bench holds the mesh pins to the second edge after a fall of
+  ``rst_sys_n``, and the fabric pins only as far as nothing from before a reset may come out after the pin rises.
 - A ``clk_fab`` cycle that began before a reset pin fell counts as before the reset. With ``rst_sys_n`` of 2 or 3 ns
   and ``clk_fab`` at 5 to 50 ns, a request or push taken at the first edge after the rise was in that cycle, and
   the tile drops it. The specification says so in section "Resets", and the short-reset runs present the first

@@ -37,3 +37,4 @@ date,run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-25,swfence-3,2026-12-25-swfence-3.rst,swfence/eco_edits,-9.9,,-21.4,,,,"six more corrections of revision 2 in the ECO patch, on release 1.0's database rebuilt from an empty folder byte for byte; patch 144 changed roots, 113 registers and 3 clock gates added, 2,982 cells added, 825 removed, all 260 patched roots proved; setup and hold are repair's estimates (placement parasitics, hold on an untouched path); routing stopped three times on DRT-1231 and was on its fourth start when recorded; timing stage, signoff, own checks and hand-off not run"
 2026-12-25,swfence-4,2026-12-25-swfence-4.rst,swfence/6_final,6.0,0,1.9,0,0,,"seventh correction (CTRL TLB enables written a cycle after the port enables) and four bench sequences from an independent review; patch 146 changed roots, 116 registers and 4 clock gates added, 2,592 cells added, 811 removed, all 266 patched roots proved; a first layout read -333.5 ps setup and -54.4 ps hold once extracted (repair blind to the patch wires) and was redone; this one routed clean on the second start, -36.8 ps setup after extraction, +6.0 ps after 32 SLVT swaps; signoff subset at commit 919e213: frozen, slack, corners, parasitics, crossings, placement, structure pass, electrical fails on 2 slew pins (320.2 ps), clocks fails on one clock pin (84.2 ps at TT, s1_error), equiv open (tool: row); drc, lvs, power, ir, gatesim, hand-off and a whole signoff run not run"
 2026-12-25,swfence-5,2026-12-25-swfence-5.rst,swfence/6_final,6.1,0,1.6,0,0,16343,"the six corrections, the seventh, and reset synchronizers set by their pins, as one ECO on release 1.0's database; patch 150 changed roots, 12 synchronizer flops swapped to DFFASRHQNx1 and out of the scan chains, 2,712 cells added, 797 removed, 294 roots proved; a first layout showed five ECO-script faults (scan chain broken behind buffers, unbuffered reset port, frozen list, reset crossings and SDC, hold -1.37 ps) and was redone; this one routed clean on the first start, 5 RVT swaps for hold and 19 SLVT swaps for setup; whole signoff at commit d4be8c5 OPEN, 27 passed, mutants and equiv open on tool: rows; own checks 50 items pass; hand-off 52 items pass; clean rebuild and --release not run"
+2026-12-26,swfence-6,2026-12-26-swfence-6.rst,swfence/6_final,4.6,0,1.6,0,0,16343,"run swfence-5's RTL patch with the request FIFOs' 16 parity-bit cones copied whole from the patched synthesis (eco_patch.py --rebuild) and the bench's reset pins driven by edge-triggered processes; patch 166 changed roots, 3,052 cells added, 1,137 removed, 310 roots proved; a first layout met DRT-1231 twice and routed clean on its third start, then its timing stage stopped at +4.58 ps against a 5 ps target; with both pins listed and a 4 ps target the layout routed clean on the first start; a first whole signoff failed electrical (328.3 ps slew on net16199 at SS), mended by an SLVT driver in the timing stage's new slew step; whole signoff at commit 85bae55 PASS, 29 passed, equiv and mutants pass, signoff/pending empty; own checks 49 items pass; hand-off 52 items pass; clean rebuild and --release not run"

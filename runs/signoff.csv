@@ -25,11 +25,11 @@ sabie_fca_swfence,core_area_um2,50625.4
 sabie_fca_swfence,die_area_um2,51610.4
 sabie_fca_swfence,excepted_endpoints,4056
 sabie_fca_swfence,exceptions,12
-sabie_fca_swfence,hold_slack_ns,0.001573
-sabie_fca_swfence,max_delays_ns,76.0194
+sabie_fca_swfence,hold_slack_ns,0.00161
+sabie_fca_swfence,max_delays_ns,76.0166
 sabie_fca_swfence,period_ns,1
-sabie_fca_swfence,power_mw,99.4984
-sabie_fca_swfence,setup_slack_ns,0.006149
+sabie_fca_swfence,power_mw,99.5057
+sabie_fca_swfence,setup_slack_ns,0.00458
 sabie_fca_swfence,synth_cells,90937
 sabie_fca_swfence,timed_endpoints,127070
-sabie_fca_swfence,wire_length_um,815145
+sabie_fca_swfence,wire_length_um,816970

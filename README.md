@@ -33,57 +33,54 @@ two syntheses cone by cone, swaps in place a register whose new cell has an asyn
 cones with yosys-abc; `flow/scripts/eco_swfence.tcl` places the patch in free sites with every other cell held,
 hangs added registers and clock gates on the existing tree, takes swapped flops out of their scan chains, repairs
 the touched paths and routes only the touched nets; `flow/scripts/eco_swfence_vt.tcl` then gives the launching flop
-of any path under the hold floor its RVT twin and swaps cells on the worst setup paths to their SLVT twins on the
-routed database, with no cell moved and no wire changed. Its own sign-off configuration is
+of any path under the hold floor its RVT twin, swaps cells on the worst setup paths to their SLVT twins and gives
+the driver of a net over its slew bar its SLVT twin on the routed database, with no cell moved and no wire changed. Its own sign-off configuration is
 `signoff/sabie_fca_swfence.toml`, with the same locked limits, a `[frozen]` table that starts from release 1.0's
 final database and the ECO's own targets as goals, both written by `make swfence-frozen` from the patch's listing
 and the two databases.
 
-The figures below come from run `swfence-5` (`runs/2026-12-25-swfence-5.rst`): the ECO at the scripts of commit
-d89923e and its timing stage with the SDC of commit 9201808, signed off at commit d4be8c5.
+The figures below come from run `swfence-6` (`runs/2026-12-26-swfence-6.rst`): the ECO's patch and routing at the
+scripts of commit be55850 and its timing stage at commit 85bae55, signed off at commit 85bae55.
 
 Closed for release 1.1:
 
-* the RTL and bench patches. `make swfence-function` passes lock, design, bench (12 runs, 17 items) and coverage on
-  the patched copy at commit a89f3a3, and CI runs it. Each correction has a bench sequence that fails without it,
-  or without part of it (*Sabie-FCA verification*, the table after the runs; runs `swfence-3` to `swfence-5`).
+* the RTL and bench patches. `make swfence-function` passes lock, design, bench (12 runs, 17 items), coverage and
+  mutants (28 of 30 and 20 of 20 control mutants caught) on the patched copy at commit 10ef414, and CI runs it.
+  Each correction has a bench sequence that fails without it, or without part of it (*Sabie-FCA verification*, the
+  table after the runs; runs `swfence-3` to `swfence-5`).
 * independent reviews of the software fence (*Sabie-FCA design review*, section "Revision 2") and of the later
   corrections (run `swfence-4`). Their probes became bench sequences, and what they found and was not mended is
   listed in the design review and in *Sabie-FCA verification*, section "Limits of the bench".
-* the patch on release 1.0's database: 150 changed cone roots, 116 registers and 4 clock gates added, 12 registers
-  swapped for a cell with asynchronous set, 2 registers moved to another clock, 2,712 cells added and 797 removed,
-  with all 294 patched roots proved equal to the patched RTL's synthesis.
-* the layout: no base cell moved but two swapped flops that legalization shifted by a site or a row, 5,588 touched
-  nets routed clean on the first start, 5 flops to RVT for hold and 19 cells to SLVT for setup on the routed database.
-* `signoff run signoff/sabie_fca_swfence.toml --record -j 10` on that layout ended **SIGNOFF OPEN**: 27 checks
-  passed, among them frozen, goals, slack (func setup +6.1 ps at the slow corner, hold +1.6 ps at the fast
-  corner), clocks (53.7 ps of clock slew at the typical corner, port registers within 28.5 ps), electrical (worst
-  slew 300.2 ps at the slow corner, every port buffered), crossings, structure, gatesim, rtl, size, power, ir (VDD
-  1.33%), drc and lvs, and mutants and equiv are open on their `tool:` rows (below). `runs/signoff.csv` holds its
-  figures.
-* `make swfence-checks` on that layout: 50 items and no miss, among them the four-state check (0 of 17 control
+* the patch on release 1.0's database: 166 changed cone roots, 116 registers and 4 clock gates added, 12 registers
+  swapped for a cell with asynchronous set, 2 registers moved to another clock, 3,052 cells added and 1,137
+  removed, with all 310 patched roots proved equal to the patched RTL's synthesis. 16 of the roots, bit 0 of each
+  request FIFO entry, keep their function but take the patched synthesis's parity tree whole
+  (`eco/swfence/rebuild_roots.txt`), so that `signoff`'s equiv compares like with like.
+* the layout: no base cell moved but two swapped flops that legalization shifted by a site or a row, 6,277 nets
+  routed clean on the first start, 9 flops to RVT for hold, 17 cells to SLVT for setup and one scan-enable buffer
+  to SLVT for slew on the routed database.
+* `signoff run signoff/sabie_fca_swfence.toml --record -j 8` on that layout ended **SIGNOFF PASS**: 29 checks
+  passed, among them equiv, mutants (28 of 30, 20 of 20 control), frozen, goals, slack (func setup +4.6 ps at the
+  slow corner, hold +1.6 ps at the fast corner), clocks (53.7 ps of clock slew at the typical corner, `clk_sys` port
+  registers within 28.3 ps), electrical (worst slew 307.8 ps at the slow corner, every port buffered), crossings,
+  structure, gatesim, rtl, size, power, ir (VDD 1.33%), drc and lvs; antenna, rebuilt, levels, faults and record
+  had nothing to judge. `signoff/pending` is empty, and `runs/signoff.csv` holds the run's figures.
+* `make swfence-checks` on that layout: 49 items and no miss, among them the four-state check (0 of 17 control
   outputs unknown after each reset), all 16 scan chains flushed, SLVT share 5.7%, gated flops 96.7%, idle and
-  partial-load power at 13.2% and 57.8% of full load, and `scripts/equiv_points.py` with the 16 parity bits proved,
-  while its run against release 1.0's synthesis fails as it must.
-* the hand-off views in `build/handoff-swfence/`, written from that layout as run `swfence-5` and read back: 52
-  items, none failing.
+  partial-load power at 13.1% and 57.8% of full load. `scripts/equiv_points.py`, which stood in for equiv on run
+  `swfence-5`'s layout, stays in the tree outside the build (`make check-equiv-points`, last run at commit
+  d4be8c5).
+* the hand-off views in `build/handoff-swfence/`, written from that layout as run `swfence-6` and read back:
+  52 items, none failing.
 
-Open, so release 1.1 is not signed off:
+Open:
 
-* equiv: `signoff/pending` holds a `tool:` row for the request FIFOs' 16 parity bits. `signoff` 1.6d leaves them
-  undecided on this layout too, and `scripts/equiv_points.py` stands in (`make swfence-checks`).
-* mutants: `signoff/pending` holds a `tool:` row. In the model that `signoff` builds from the RTL, the two flops
-  drawn for lost-reset mutants (`u_resets.u_sys.reset`, `u_resets.u_sys_reg.u_target_sync.q`) are set through a net
-  `rst_sys_n | select` that Verilator 5.046 never updates when the bench drives `rst_sys_n`, so with no mutant on
-  four short `rst_sys_n` trials of reset_fab fail where the RTL passes. `signoff/sabie_fca_swfence_keep.toml`, the
-  same check with the reset synchronizers simulated as written, stands in and passes (28 of 30, 20 of 20), in
-  `make swfence-function` and CI.
-* so `signoff run signoff/sabie_fca_swfence.toml --release` cannot pass.
+* `signoff run signoff/sabie_fca_swfence.toml --release` has not been run on this layout.
 * one clean rebuild of both releases from a fresh clone has not been run.
-* the router stops on pins of untouched nets without access points (DRT-1231). The pins met so far are listed in
-  `eco/swfence/access_pins.txt` and routed again from the first start, and the recipe routes any new one again.
-  Run `swfence-5`'s layout met none, but the first layout of its patch met `u_port1.u_fifos.hold_addr[38]`. The
-  cause is not known.
+* the router stops on pins of untouched nets without access points (DRT-1231), always in its 2nd optimization
+  iteration so far. The pins met so far are listed in `eco/swfence/access_pins.txt` and routed again from the first
+  start, and the recipe routes any new one again. Run `swfence-6`'s first layout met two more. The cause is not
+  known.
 * after a `rst_sys_n` of 2 ns, a request or push that the fabric makes in the `clk_fab` cycle in which the pin fell
   is dropped. The specification counts that cycle as before the reset (section "Resets").
 
@@ -198,17 +195,17 @@ for the protocol models. `build/` holds everything generated.
 | `make flow-eco` | setup and hold repair on the routed database, written as the `eco` variant that sign-off reads |
 | `make handoff` | GDS, abstract LEF, netlists with and without physical cells, SPEF, SDC per mode, Liberty models at the slow, fast and typical corners, power of the bench's three runs by group and a manifest in `build/handoff/`, then their readback (`make fault-handoff-check` shows the readback failing on an edited arc) |
 | `make signoff` | everything from the RTL to the hand-off views, then the own checks beside `signoff run` on every check in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `make swfence-function` | the function checks of the ECO's patched copy (`signoff/sabie_fca_swfence.toml`), then the mutants check of `signoff/sabie_fca_swfence_keep.toml` that stands in for its own |
+| `make swfence-function` | the function checks of the ECO's patched copy (`signoff/sabie_fca_swfence.toml`) |
 | `make swfence-sdc` | writes release 1.1's `eco/swfence/sdc/func.sdc` from release 1.0's and `eco/swfence/sdc/reset_sets.sdc` |
 | `make swfence-frozen` | writes the `[frozen]` except list and goals of `signoff/sabie_fca_swfence.toml` from the patch and both layouts |
 | `make swfence-eco` | release 1.0's database, then the ECO: patch, placement, repair and routing of the touched nets (the `swfence` variant's `eco_routed.odb`) |
-| `make swfence-timing` | the ECO's timing stage on the routed database: RVT twins for launching flops under the hold floor and SLVT twins on the worst setup paths, with no cell moved and no wire changed, then the final report and GDS |
+| `make swfence-timing` | the ECO's timing stage on the routed database: RVT twins for launching flops under the hold floor, SLVT twins on the worst setup paths and for drivers of nets over the slew bar, with no cell moved and no wire changed, then the final report and GDS |
 | `make swfence-signoff` | `make signoff`, then the ECO's hand-off views in `build/handoff-swfence/`, its own checks and `signoff run signoff/sabie_fca_swfence.toml` (`SWFENCE_RUN` names the run in the manifest) |
 | `make flow-route-image` | the routed database drawn with the router's markers (`ROUTE_IMAGE=eco` for the ECO's database) |
 | `make flow-ir` | static IR estimate of the grid at the floorplan |
 | `flow/scripts/route_probe.sh DB 'x0 y0 x1 y1' DIR` | detailed routing of one window of a database, to judge a routing change in minutes |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
-| `make swfence-checks` | the own checks on the ECO's layout, with `scripts/equiv_points.py` in place of `signoff`'s equiv on the registers that `signoff/pending` lists, and that check once against release 1.0's synthesis, where it must fail |
+| `make swfence-checks` | the own checks on the ECO's layout |
 | `make checks` | the project's own checks of the targets that `signoff` does not measure (about 45 minutes), then a summary that fails on any miss that `signoff/pending` does not list; `make checks-faults` shows each check and the summary failing on a bad input |
 
 `build/` may be a link to a cache folder. A clean checkout with the same results there reruns nothing, since each
