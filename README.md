@@ -77,9 +77,9 @@ Open:
 
 * `signoff run signoff/sabie_fca_swfence.toml --release` has not been run on this layout.
 * one clean rebuild of both releases from a fresh clone has not been run.
-* the router stops on pins of untouched nets without access points (DRT-1231), always in its 2nd optimization
-  iteration so far. The pins met so far are listed in `eco/swfence/access_pins.txt` and routed again from the first
-  start, and the recipe routes any new one again. Run `swfence-6`'s first layout met two more. The cause is not
+* the router stops on pins of untouched nets without access points (DRT-1231). The pins met so far are listed in
+  `eco/swfence/access_pins.txt` and routed again from the first start, and the recipe routes any new one again.
+  Run `swfence-6`'s first layout met two more, both in the router's 2nd optimization iteration. The cause is not
   known.
 * after a `rst_sys_n` of 2 ns, a request or push that the fabric makes in the `clk_fab` cycle in which the pin fell
   is dropped. The specification counts that cycle as before the reset (section "Resets").
